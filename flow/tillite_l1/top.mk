@@ -2,6 +2,9 @@ TOP         := tillite_l1
 TOP_BUILD   ?= build/$(TOP)
 TOP_LOGS    := $(TOP_BUILD)/logs
 TOP_THREADS ?= 6
+# The detailed route is most of the top's run and scales with threads: it is
+# pinned at a count of its own, so that its result repeats.
+ROUTE_THREADS := 12
 TOP_SDC     := sdc/$(TOP)_func.sdc
 TOP_FLOW_SDC := flow/$(TOP)/flow.sdc
 TOP_CONSTRAINTS := $(TOP_FLOW_SDC) $(TOP_SDC)
@@ -147,10 +150,12 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/.groute.sum
 	$(call top_stage,$(TOP_LOGS),groute,$(TOP_ENV) QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) \
 	  flow/lib/top_global_route.tcl)
 
+$(TOP_BUILD)/.route.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
 $(TOP_BUILD)/.route.sum: $(TOP_BUILD)/5_1_grt.odb flow/lib/top_detail_route.tcl flow/$(TOP)/route.tcl \
 	$(TOP_LIBRARY)
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/.route.sum
-	$(call top_stage,$(TOP_LOGS),route,$(TOP_ENV) $(TOP_OPENROAD) flow/lib/top_detail_route.tcl)
+	$(call top_stage,$(TOP_LOGS),route,$(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) \
+	  openroad -no_init -threads $(ROUTE_THREADS) -exit flow/lib/top_detail_route.tcl)
 
 $(TOP_BUILD)/.fill.sum: $(TOP_BUILD)/5_route.odb flow/lib/fill.tcl $(TOP_LIBRARY)
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/.fill.sum
