@@ -20,7 +20,7 @@ if {$stage eq "3_place"} {
   read_db $build_dir/$stage.odb
   set ::clock_tree_built 1
   read_constraints
-  if {$stage in {5_route final}} {
+  if {[regexp {^(5_route|5_2_eco|final)$} $stage]} {
     set spef $build_dir/$stage.spef
     if {$corner eq "slow"} {
       define_process_corner -ext_model_index 0 X

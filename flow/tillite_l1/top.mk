@@ -22,6 +22,7 @@ BANK_SDC    := sdc/l1_bank_func.sdc
 
 TOP_RTL_FILES := $(shell tclsh flow/lib/design_files.tcl designs/$(TOP).json)
 TOP_OPENROAD  := openroad -no_init -threads $(TOP_THREADS) -exit
+ROUTE_OPENROAD := openroad -no_init -threads $(ROUTE_THREADS) -exit
 TOP_STAMP     = $(TOOLS) threads=$(TOP_THREADS) block=$(TOP)
 
 TOP_ENV  := FLOW_BLOCK=$(TOP) FLOW_BUILD=$(TOP_BUILD) FLOW_THREADS=$(TOP_THREADS) \
@@ -36,7 +37,7 @@ TOP_FLOORPLAN := flow/lib/floorplan_util.tcl flow/lib/scan.tcl
 VIEW_LIBRARY  := flow/lib/platform.tcl flow/lib/util.tcl flow/l1_bank/setup.tcl
 
 .PHONY: feed_points views top_synth top_floorplan top_pdn top_gplace top_resize top_place top_report top_cts \
-	top_groute top_route top_fill top_gds top_reports top_signoff top_all
+	top_groute top_route top_eco top_fill top_gds top_reports top_signoff top_all
 
 views:         $(VIEWS)/l1_bank.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/l1_bank_$(corner).lib)
 top_synth:     $(TOP_BUILD)/1_synth.v
@@ -49,6 +50,7 @@ top_report:    $(TOP_BUILD)/reports/3_place.txt
 top_cts:       $(TOP_BUILD)/4_cts.odb
 top_groute:    $(TOP_BUILD)/5_1_grt.odb
 top_route:     $(TOP_BUILD)/5_route.odb
+top_eco:       $(TOP_BUILD)/reports/5_2_eco.txt
 top_fill:      $(TOP_BUILD)/final.odb
 top_gds:       $(TOP_BUILD)/final.gds
 top_reports:   $(foreach stage,3_place 4_cts 5_1_grt 5_route final,$(TOP_BUILD)/reports/$(stage).txt)
@@ -155,11 +157,32 @@ $(TOP_BUILD)/.route.sum: $(TOP_BUILD)/5_1_grt.odb flow/lib/top_detail_route.tcl 
 	$(TOP_LIBRARY)
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/.route.sum
 	$(call top_stage,$(TOP_LOGS),route,$(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) \
-	  openroad -no_init -threads $(ROUTE_THREADS) -exit flow/lib/top_detail_route.tcl)
+	  $(ROUTE_OPENROAD) flow/lib/top_detail_route.tcl)
 
-$(TOP_BUILD)/.fill.sum: $(TOP_BUILD)/5_route.odb flow/lib/fill.tcl $(TOP_LIBRARY)
+# ECO
+# The routed layout is repaired on its extracted parasitics (the SPEF of its
+# report), hold at FF and then setup at SS, each in a session of its own; the
+# second session routes the changed nets. Its detailed route takes up the
+# whole layout again in its first pass, so the ECO is made by 'make top_eco'
+# and judged on its own report before the fill takes it: TOP_ROUTED names the
+# routed database that the fill and GDS start from.
+ECO_INPUTS := flow/lib/top_eco.tcl flow/$(TOP)/route.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS)
+$(TOP_BUILD)/.eco_hold.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
+$(TOP_BUILD)/.eco_hold.sum: $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/reports/5_route.txt $(ECO_INPUTS)
+$(TOP_BUILD)/5_2_hold.odb: $(TOP_BUILD)/.eco_hold.sum
+	$(call top_stage,$(TOP_LOGS),eco_hold,$(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) ECO_CORNER=fast \
+	  ECO_SOURCE=5_route ECO_TARGET=5_2_hold $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
+
+$(TOP_BUILD)/.eco.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
+$(TOP_BUILD)/.eco.sum: $(TOP_BUILD)/5_2_hold.odb $(ECO_INPUTS)
+$(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/.eco.sum
+	$(call top_stage,$(TOP_LOGS),eco,$(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) ECO_CORNER=slow \
+	  ECO_SOURCE=5_2_hold ECO_TARGET=5_2_eco $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
+
+TOP_ROUTED := 5_route
+$(TOP_BUILD)/.fill.sum: $(TOP_BUILD)/$(TOP_ROUTED).odb flow/lib/fill.tcl $(TOP_LIBRARY)
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/.fill.sum
-	$(call top_stage,$(TOP_LOGS),fill,$(TOP_ENV) FILL_SOURCE=5_route $(TOP_OPENROAD) flow/lib/fill.tcl)
+	$(call top_stage,$(TOP_LOGS),fill,$(TOP_ENV) FILL_SOURCE=$(TOP_ROUTED) $(TOP_OPENROAD) flow/lib/fill.tcl)
 
 # The banks are streamed from their own GDS, so the top's GDS waits for it.
 $(TOP_BUILD)/.gds.sum: $(TOP_BUILD)/final.odb flow/$(TOP)/gds.py $(VIEWS)/l1_bank.lef $(wildcard $(BANK_GDS))
@@ -175,8 +198,9 @@ $(TOP_BUILD)/.report_3_place.sum: $(TOP_BUILD)/3_place.odb
 $(TOP_BUILD)/.report_4_cts.sum: $(TOP_BUILD)/4_cts.odb
 $(TOP_BUILD)/.report_5_1_grt.sum: $(TOP_BUILD)/5_1_grt.odb
 $(TOP_BUILD)/.report_5_route.sum: $(TOP_BUILD)/5_route.odb
+$(TOP_BUILD)/.report_5_2_eco.sum: $(TOP_BUILD)/5_2_eco.odb
 $(TOP_BUILD)/.report_final.sum: $(TOP_BUILD)/final.odb
-$(foreach stage,3_place 4_cts 5_1_grt 5_route final,$(TOP_BUILD)/.report_$(stage).sum): \
+$(foreach stage,3_place 4_cts 5_1_grt 5_route 5_2_eco final,$(TOP_BUILD)/.report_$(stage).sum): \
 	flow/lib/top_report.tcl flow/lib/scan.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS)
 report_corners = $(if $(filter 3_place,$(1)),slow,slow fast typical)
 $(TOP_BUILD)/reports/%.txt: $(TOP_BUILD)/.report_%.sum
