@@ -106,7 +106,7 @@ standard-cell area without macros and taps.
      - -51
      - +2.0
      - 0
-     - 436 router markers after pass 12, not ended
+     - 256 router markers after pass 15, not ended
      - not measured
      - `tillite_l1 first route <tillite_l1_route_1.rst>`_
 

@@ -133,3 +133,127 @@ lower layers is left to the detailed router. The 5,000 hold buffers that the
 tree's FF repair adds in the strip, against a 10 ps margin on top of the
 SDC's 10 ps hold uncertainty, are the lever for the next run if the route's
 tail stays long.
+
+Detailed route, second start
+----------------------------
+
+The first start of the detailed route was stopped after its thirteenth pass,
+with its session. It was started again from the same global route, pinned at
+12 threads of its own (``ROUTE_THREADS`` in ``flow/tillite_l1/top.mk``). The
+router repeated the first start's marker counts exactly through pass 12, so
+its result does not depend on the thread count. Twelve threads halved the
+first pass (16.6 min against 31.5) but not the later ones, which spend most
+of their time in a few crowded windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - markers after it
+     - minutes at 12 threads
+   * - 0
+     - 39,657
+     - 16.6
+   * - 1
+     - 14,233
+     - 19.2
+   * - 2
+     - 11,892
+     - 11.1
+   * - 3
+     - 3,628
+     - 19.6
+   * - 4
+     - 2,647
+     - 15.8
+   * - 5
+     - 2,310
+     - 13.9
+   * - 6
+     - 2,145
+     - 13.3
+   * - 7
+     - 1,973
+     - 11.0
+   * - 8
+     - 1,666
+     - 10.5
+   * - 9
+     - 1,404
+     - 12.1
+   * - 10
+     - 947
+     - 12.2
+   * - 11
+     - 595
+     - 13.3
+   * - 12
+     - 436
+     - 13.5
+   * - 13
+     - 342
+     - 10.3
+   * - 14
+     - 293
+     - 15.9
+
+After pass 14 the markers are spacing, shorts and end-of-line keep-outs on
+M2 and M3 (about two thirds of them), and each pass takes off about 15%.
+The placement under this route is densest in the south strip between x = 260
+and 330 um, 10 to 40 um up, and in the east column at x = 420 um: cell
+density up to 0.68 in 10 um bins, taps left out, with up to 26 cell pins per
+square micron (``scripts/placement_density.tcl`` on ``5_1_grt.odb``). In the
+band 30 to 40 um up, just under the lower banks, hold buffers are 20 to 27%
+of the cell area. That band holds the request paths into the banks, and the
+upper banks are clocked 50 ps late for their setup. Excerpt::
+
+        x_um     y_um  density   pins hold_share
+         280       30     0.68   2332       0.27
+         270       30     0.67   2263       0.24
+         310       30     0.65   2194       0.21
+         420       30     0.62   2599       0.12
+         320       30     0.62   2041       0.16
+         220       10     0.61   2564       0.27
+
+The same script follows each chain of hold buffers from what drives it to
+the first other cell. None of them ends on a bank pin, so the upper banks'
+late clock is not what they mend. On ``4_1_cts.odb`` (the tree and its SS
+repair) and on ``5_1_grt.odb`` (after the FF hold repair and the global
+route's repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain from, to
+     - buffers after the tree
+     - buffers at global route
+   * - top cell to scan input (SI)
+     - 1,456
+     - 4,807
+   * - input port to a gate or buffer input
+     - 895
+     - 2,143
+   * - bank output to D
+     - 944
+     - 1,056
+   * - top cell to D
+     - 461
+     - 836
+   * - others
+     - 59
+     - 396
+   * - all
+     - 3,815
+     - 9,238
+
+All but four of them are BUFx2 (the four were sized up later). The resizer's
+buffer pruning drops the delay cells that the repair is given (HB1xp67 to
+HB4xp67), so a port's hold takes four or five buffers in a chain. A trial of the FF hold repair on
+``4_1_cts.odb`` with ``set_opt_config -disable_buffer_pruning true`` added
+3,917 HB4xp67 cells where the flow added 5,448 BUFx2, for the same area
+(about 400 um2), and ended at +9.8 ps of hold at FF. That setting, and the
+flow's 10 ps hold margin on top of the SDC's 10 ps uncertainty on the scan
+inputs, are the levers for the next route of the top.
+
+The route had not ended when this record was written, so the top still has
+no routed database, GDS or whole sign-off run.

@@ -11,13 +11,15 @@ four times under the top level `tillite_l1`.
 
 The design is **not signed off**. The partition `l1_bank` is signed off at its
 own level: its whole sign-off run ends in SIGNOFF PASS (bank run 4). The top is
-placed, its clock tree built in regions and globally routed; its detailed route,
-GDS and whole sign-off run are the open work. The status of each target is below.
+placed, its clock tree built in regions and globally routed; its detailed route
+is slow to converge (256 router markers after pass 15, top route 1), so its GDS
+and whole sign-off run are the open work. The status of each target is below.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, made on the RTL of commit
-ce40c78 with the flow of commit 5f11c39 (runs/index.rst lists every run). "Bank
+ce40c78 with the flow of commit 5f11c39, the top's detailed route with that of
+commit 5dea849 (runs/index.rst lists every run). "Bank
 run 4" is the fourth whole sign-off run of `l1_bank`; "top placement 2" is the
 top's placement after the RTL path fixes, and "top route 1" its first route.
 
@@ -30,6 +32,7 @@ top's placement after the RTL path fixes, and "top route 1" its first route.
 | 1.0 GHz at SS, top | -19.5 ps at global route after repair (global-route parasitics), -6.6 ps at placement with ideal clocks | top route 1, top placement 2 | open: detailed route not finished |
 | hold at FF, top | +2.0 ps at global route (SS repair session) | top route 1 | open: not routed |
 | flat timing across both levels | not run | | open: the top is not routed |
+| no control output unknown after reset (four-state) | 0 unknown in each of three reset sequences, RTL and both synthesized netlists | `scripts/reset_xcheck` | met |
 | partition utilization 53% | 53.1% at floorplan, 55.4% routed | bank run 4 | open: 2.3 points over after the tree, repair and ECO |
 | plain channels at most 12 um | 8.04 um and 8.00 um | top floorplan | met |
 | SLVT at most 35% of cells at each level | 4.2% bank, 7.1% top | `scripts/vt_share`, placements | met |
@@ -49,12 +52,18 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   added 2.3 points.
 - The top is not routed. Its clock tree is built in regions and its global
   route has no overflow, but its detailed route has a long tail (39,657
-  router markers after the first pass, 436 after the thirteenth, top route 1).
-  A global route with the partition's 0.25 adjustment overflowed, so the
-  5,000 hold buffers in the south strip are the next lever. Its sign-off run, flat timing across both
-  levels, the scan shift simulation through the top's chains and the top's IR
-  drop have therefore not run. The partition's own chains shift clean on its
-  final netlist.
+  router markers after the first pass, 436 after the thirteenth, 256 after
+  the sixteenth; each late pass takes 10 to 16 minutes and about 15% of the
+  markers, top route 1). The densest windows lie in the south strip just
+  under the lower banks, where 9,238 hold buffers, all BUFx2, are up to 27% of
+  the cell area: 4,807 on scan inputs and 2,143 behind input ports. The
+  resizer's buffer pruning keeps the delay cells out of the hold repair; a
+  trial without it used 3,917 HB4xp67 cells in place of 5,448 BUFx2. Its
+  sign-off run, flat timing across both levels, the scan shift simulation
+  through the top's chains and the top's IR drop have therefore not run. The
+  partition's own chains shift clean on its final netlist.
+- The top's routed layout has a scripted ECO stage (`make top_eco`: hold at FF,
+  then setup at SS, on the routed stage's extraction), not yet run on the top.
 - `runs/signoff.csv` holds the partition's row; the top's is written from its
   first passing whole run.
 - The top is 28,210 cells at synthesis against the requirements' 15,000, because
@@ -88,7 +97,7 @@ The partition outline is 191.472 x 140.096 um, the top die 429.888 x 358.208 um.
 | `sdc/` | constraints by level and mode |
 | `flow/` | the Tcl flow library (`flow/lib/`) and per-block setup, floorplan, power grid, clock and ECO files |
 | `signoff/` | sign-off configurations, the locked limits and `signoff/pending` |
-| `scripts/` | the project's own checks (reset four-state run, Vt share, latency figures, scan shift, flat timing, floorplan) |
+| `scripts/` | the project's own checks (reset four-state run, Vt share, latency figures, scan shift, flat timing, floorplan) and a placement density report |
 | `doc/` | specification (`plan.rst`, `interface.rst`), review table, models note, integration notes |
 | `runs/` | run table, run records and layout pictures |
 | `tests/cases/` | bad inputs that each own check must reject |
