@@ -37,7 +37,7 @@ TOP_FLOORPLAN := flow/lib/floorplan_util.tcl flow/lib/scan.tcl
 VIEW_LIBRARY  := flow/lib/platform.tcl flow/lib/util.tcl flow/l1_bank/setup.tcl
 
 .PHONY: feed_points views top_synth top_floorplan top_pdn top_gplace top_resize top_place top_report top_cts \
-	top_groute top_route top_eco top_fill top_gds top_reports top_signoff top_all
+	top_groute top_route top_vt top_eco top_fill top_gds top_reports top_signoff top_all
 
 views:         $(VIEWS)/l1_bank.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/l1_bank_$(corner).lib)
 top_synth:     $(TOP_BUILD)/1_synth.v
@@ -51,6 +51,7 @@ top_cts:       $(TOP_BUILD)/4_cts.odb
 top_groute:    $(TOP_BUILD)/5_1_grt.odb
 top_route:     $(TOP_BUILD)/5_route.odb
 top_eco:       $(TOP_BUILD)/reports/5_2_eco.txt
+top_vt:        $(TOP_BUILD)/5_4_vt.odb
 top_fill:      $(TOP_BUILD)/final.odb
 top_gds:       $(TOP_BUILD)/final.gds
 top_reports:   $(foreach stage,3_place 4_cts 5_1_grt 5_route final,$(TOP_BUILD)/reports/$(stage).txt)
@@ -163,9 +164,10 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/.route.sum
 # The routed layout is repaired on its extracted parasitics (the SPEF of its
 # report), hold at FF and then setup at SS, each in a session of its own; the
 # second session routes the changed nets. Its detailed route takes up the
-# whole layout again in its first pass, so the ECO is made by 'make top_eco'
-# and judged on its own report before the fill takes it: TOP_ROUTED names the
-# routed database that the fill and GDS start from.
+# whole layout again in its first pass, so this ECO, needed for hold misses,
+# is made by 'make top_eco' and judged on its own report before the fill
+# takes it: TOP_ROUTED names the routed database that the fill and GDS start
+# from.
 ECO_INPUTS := flow/lib/top_eco.tcl flow/$(TOP)/route.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS)
 $(TOP_BUILD)/.eco_hold.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
 $(TOP_BUILD)/.eco_hold.sum: $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/reports/5_route.txt $(ECO_INPUTS)
@@ -179,7 +181,22 @@ $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/.eco.sum
 	$(call top_stage,$(TOP_LOGS),eco,$(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) ECO_CORNER=slow \
 	  ECO_SOURCE=5_2_hold ECO_TARGET=5_2_eco $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
 
-TOP_ROUTED := 5_route
+# THRESHOLD-VOLTAGE ECO
+# Setup misses on the routed layout are mended by swapping the cells of each
+# failing path to SLVT, which moves no cell and no wire; the fast session
+# takes back any swap on a path that then misses hold. The fill starts from
+# its result.
+$(TOP_BUILD)/.vt_setup.sum: $(TOP_BUILD)/5_route.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS)
+$(TOP_BUILD)/5_3_vt.odb: $(TOP_BUILD)/.vt_setup.sum
+	$(call top_stage,$(TOP_LOGS),vt_setup,$(TOP_ENV) ECO_CORNER=slow ECO_SOURCE=5_route \
+	  ECO_TARGET=5_3_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
+
+$(TOP_BUILD)/.vt_hold.sum: $(TOP_BUILD)/5_3_vt.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS)
+$(TOP_BUILD)/5_4_vt.odb: $(TOP_BUILD)/.vt_hold.sum
+	$(call top_stage,$(TOP_LOGS),vt_hold,$(TOP_ENV) ECO_CORNER=fast ECO_SOURCE=5_3_vt \
+	  ECO_TARGET=5_4_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
+
+TOP_ROUTED := 5_4_vt
 $(TOP_BUILD)/.fill.sum: $(TOP_BUILD)/$(TOP_ROUTED).odb flow/lib/fill.tcl $(TOP_LIBRARY)
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/.fill.sum
 	$(call top_stage,$(TOP_LOGS),fill,$(TOP_ENV) FILL_SOURCE=$(TOP_ROUTED) $(TOP_OPENROAD) flow/lib/fill.tcl)

@@ -1,0 +1,125 @@
+source flow/lib/util.tcl
+set corner $::env(ECO_CORNER)
+set source $::env(ECO_SOURCE)
+set target $::env(ECO_TARGET)
+set swap_list $build_dir/$target.swaps
+
+# THRESHOLD-VOLTAGE ECO
+# A routed layout's setup misses are mended by giving the cells on each
+# failing path their SLVT flavour. The flavours of a cell share one outline
+# and one set of pin shapes, so no cell moves and no wire changes: the SPEF
+# of the routed stage stays valid, and only the GDS is written again. The slow
+# session swaps; the fast one, in a session of its own for the divided
+# clock's sake, checks hold and takes back the swaps on any path that misses
+# it.
+read_corner_libraries [list $corner]
+read_db $build_dir/$source.odb
+set ::clock_tree_built 1
+read_constraints
+
+# PARASITICS
+# The slow session extracts the routed layout with the platform's rules, as
+# the reports and sign-off do, and the fast session reads the same SPEF.
+if {$corner eq "slow"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$target.spef.tmp
+  file rename -force $build_dir/$target.spef.tmp $build_dir/$target.spef
+  read_spef $build_dir/$target.spef
+} else {
+  read_spef $build_dir/$source.spef
+}
+set top_block [ord::get_db_block]
+set setup_margin 5.0
+
+proc flavour {master_name tag} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master_name -> stem]} {
+    return ""
+  }
+  return $stem$tag
+}
+
+# Instances of a path's data arcs, launch flop included, clock tree left out.
+proc path_instances {path} {
+  set names {}
+  foreach point [get_property $path points] {
+    set db_pin [sta::sta_to_db_pin [get_property $point pin]]
+    if {$db_pin eq "NULL"} {
+      continue
+    }
+    set inst [$db_pin getInst]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [$inst getName] ni $names} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+proc worst_slack {min_max} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
+}
+
+if {$corner eq "slow"} {
+  puts "eco: setup before [format %.1f [worst_slack max]] ps"
+  set swapped [dict create]
+  for {set round 0} {$round < 4} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $setup_margin]
+    if {[llength $paths] == 0} {
+      break
+    }
+    set changed 0
+    foreach path $paths {
+      foreach name [path_instances $path] {
+        set inst [$top_block findInst $name]
+        set master [[$inst getMaster] getName]
+        set fast [flavour $master SL]
+        if {$fast eq "" || $fast eq $master || [dict exists $swapped $name]} {
+          continue
+        }
+        replace_cell [get_cells $name] $fast
+        dict set swapped $name $master
+        incr changed
+      }
+    }
+    puts "eco: round $round, [llength $paths] paths under the margin, $changed cells swapped"
+    if {$changed == 0} {
+      break
+    }
+  }
+  set channel [open $swap_list w]
+  dict for {name master} $swapped {
+    puts $channel "$name $master"
+  }
+  close $channel
+  puts "eco: [dict size $swapped] cells swapped to SLVT, setup after [format %.1f [worst_slack max]] ps"
+} else {
+  # Hold: each path under zero at this corner gives back the swaps on it.
+  set channel [open $build_dir/$source.swaps]
+  set swapped [dict create]
+  foreach line [split [read -nonewline $channel] \n] {
+    dict set swapped {*}$line
+  }
+  close $channel
+  puts "eco: hold before [format %.1f [worst_slack min]] ps, [dict size $swapped] swapped cells"
+  set reverted 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max 0] {
+    foreach name [path_instances $path] {
+      if {[dict exists $swapped $name]} {
+        replace_cell [get_cells $name] [dict get $swapped $name]
+        dict unset swapped $name
+        incr reverted
+      }
+    }
+  }
+  set channel [open $swap_list w]
+  dict for {name master} $swapped {
+    puts $channel "$name $master"
+  }
+  close $channel
+  puts "eco: $reverted swaps taken back, hold after [format %.1f [worst_slack min]] ps"
+}
+
+report_design_area
+save_stage $target
