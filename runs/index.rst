@@ -106,7 +106,7 @@ standard-cell area without macros and taps.
      - -51
      - +2.0
      - 0
-     - 256 router markers after pass 15, not ended
+     - 333 router markers after pass 18, not ended
      - not measured
      - `tillite_l1 first route <tillite_l1_route_1.rst>`_
 

@@ -196,9 +196,23 @@ of their time in a few crowded windows:
    * - 14
      - 293
      - 15.9
+   * - 15
+     - 256
+     - 17.1
+   * - 16
+     - 217
+     - 13.4
+   * - 17
+     - 1,133
+     - 16.9
+   * - 18
+     - 333
+     - 34.8
 
 After pass 14 the markers are spacing, shorts and end-of-line keep-outs on
 M2 and M3 (about two thirds of them), and each pass takes off about 15%.
+Pass 17 tore up more of the layout and left 1,133 markers, and pass 18, the
+longest since the first, brought them back to 333.
 The placement under this route is densest in the south strip between x = 260
 and 330 um, 10 to 40 um up, and in the east column at x = 420 um: cell
 density up to 0.68 in 10 um bins, taps left out, with up to 26 cell pins per
@@ -251,9 +265,27 @@ buffer pruning drops the delay cells that the repair is given (HB1xp67 to
 HB4xp67), so a port's hold takes four or five buffers in a chain. A trial of the FF hold repair on
 ``4_1_cts.odb`` with ``set_opt_config -disable_buffer_pruning true`` added
 3,917 HB4xp67 cells where the flow added 5,448 BUFx2, for the same area
-(about 400 um2), and ended at +9.8 ps of hold at FF. That setting, and the
-flow's 10 ps hold margin on top of the SDC's 10 ps uncertainty on the scan
-inputs, are the levers for the next route of the top.
+(about 400 um2), and ended at +9.8 ps of hold at FF. The trial was taken on to global route in a scratch folder:
+
+- The SS repair after it stopped with signal 11 as the resizer set up its
+  moves, with or without the setting, and with the HB cells held
+  dont-touch. With ``-skip_vt_swap -skip_crit_vt_swap`` it ran and reached
+  -34.9 ps (the flow's SS repair: -35.1 ps).
+- The global route (the flow's script, its repair given the same two skips)
+  had no overflow and 22.29% usage (flow: 22.48%), WNS -60.1 ps before
+  repair (flow: -50.9) and -16.5 ps after it (flow: -19.5), hold at SS
+  +1.3 ps.
+- Hold cells fell from 9,238 to 7,407, behind input ports from 2,143 to
+  1,259, but the scan inputs still took 4,374, one a chain, and the larger
+  delay cells made the densest bin denser (0.72 against 0.68, 30% hold
+  cells), with 2 to 4% fewer pins.
+
+So the delay cells alone do not thin the crowded band, and the resizer's
+crash keeps the threshold swaps out of any repair after them. The 3,209 scan
+input chains need one hold cell each; how many of them join flops on
+different clock leaves is not yet counted. A chain order that follows the
+leaves, and the flow's 10 ps hold margin on top of the SDC's 10 ps
+uncertainty, are the next levers to try.
 
 The route had not ended when this record was written, so the top still has
 no routed database, GDS or whole sign-off run.

@@ -12,7 +12,7 @@ four times under the top level `tillite_l1`.
 The design is **not signed off**. The partition `l1_bank` is signed off at its
 own level: its whole sign-off run ends in SIGNOFF PASS (bank run 4). The top is
 placed, its clock tree built in regions and globally routed; its detailed route
-is slow to converge (256 router markers after pass 15, top route 1), so its GDS
+is slow to converge (333 router markers after pass 18, top route 1), so its GDS
 and whole sign-off run are the open work. The status of each target is below.
 
 ## Targets and results
@@ -52,18 +52,22 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   added 2.3 points.
 - The top is not routed. Its clock tree is built in regions and its global
   route has no overflow, but its detailed route has a long tail (39,657
-  router markers after the first pass, 436 after the thirteenth, 256 after
-  the sixteenth; each late pass takes 10 to 16 minutes and about 15% of the
-  markers, top route 1). The densest windows lie in the south strip just
+  router markers after the first pass, 436 after the thirteenth, 217 after
+  the seventeenth, 333 after the nineteenth, which tore up more of the
+  layout; a late pass takes 13 to 35 minutes, top route 1). The densest windows lie in the south strip just
   under the lower banks, where 9,238 hold buffers, all BUFx2, are up to 27% of
   the cell area: 4,807 on scan inputs and 2,143 behind input ports. The
   resizer's buffer pruning keeps the delay cells out of the hold repair; a
-  trial without it used 3,917 HB4xp67 cells in place of 5,448 BUFx2. Its
+  trial without it cut the hold cells to 7,407 at global route, but the
+  band grew denser and the resizer then crashed in its threshold swaps. Its
   sign-off run, flat timing across both levels, the scan shift simulation
   through the top's chains and the top's IR drop have therefore not run. The
   partition's own chains shift clean on its final netlist.
-- The top's routed layout has a scripted ECO stage (`make top_eco`: hold at FF,
-  then setup at SS, on the routed stage's extraction), not yet run on the top.
+- The top's routed layout has two scripted ECO stages, not yet run on the top:
+  SLVT swaps on the failing setup paths, which move no wire (`make top_vt`, on
+  the way to the fill; on the partition's routed database it took setup from
+  -19.6 to +6.6 ps), and a repair with a new route of the changed nets for
+  hold misses (`make top_eco`).
 - `runs/signoff.csv` holds the partition's row; the top's is written from its
   first passing whole run.
 - The top is 28,210 cells at synthesis against the requirements' 15,000, because
