@@ -281,11 +281,13 @@ HB4xp67), so a port's hold takes four or five buffers in a chain. A trial of the
   cells), with 2 to 4% fewer pins.
 
 So the delay cells alone do not thin the crowded band, and the resizer's
-crash keeps the threshold swaps out of any repair after them. The 3,209 scan
-input chains need one hold cell each; how many of them join flops on
-different clock leaves is not yet counted. A chain order that follows the
-leaves, and the flow's 10 ps hold margin on top of the SDC's 10 ps
-uncertainty, are the next levers to try.
+crash keeps the threshold swaps out of any repair after them. On ``5_1_grt.odb``
+3,196 of the 3,201 hold-cell chains that run from a flop to a scan input
+join flops on different clock nets (``scripts/placement_density.tcl``): the
+chains are stitched by location after placement, before the tree, whose
+leaves cluster the flops otherwise. A chain order that follows the tree's
+leaves, stitched again after the tree, is the next lever, with the flow's
+10 ps hold margin on top of the SDC's 10 ps uncertainty.
 
 The route had not ended when this record was written, so the top still has
 no routed database, GDS or whole sign-off run.

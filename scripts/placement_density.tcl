@@ -119,3 +119,55 @@ puts [format "%-24s %8s %8s" chain_from_to chains buffers]
 dict for {key count} $chains {
   puts [format "%-24s %8d %8d" $key $count [dict get $buffers $key]]
 }
+
+# SCAN INPUT CHAINS AND CLOCK LEAVES
+# For each chain that ends on a scan input and starts at a flop, whether the
+# two flops hang on the same clock net.
+set same_leaf 0
+set other_leaf 0
+foreach inst [$top_block getInsts] {
+  if {![string match hold* [$inst getName]]} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  if {$input_net eq "NULL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [string match hold* [$driver getName]] || [$driver findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set current $inst
+  set end ""
+  for {set depth 0} {$depth < 64 && $end eq ""} {incr depth} {
+    set next ""
+    foreach iterm [[[$current findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set next $iterm
+        break
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    if {[string match hold* [[$next getInst] getName]]} {
+      set current [$next getInst]
+    } else {
+      set end $next
+    }
+  }
+  if {$end eq "" || [[$end getMTerm] getName] ne "SI"} {
+    continue
+  }
+  if {[[$driver findITerm CLK] getNet] eq [[[$end getInst] findITerm CLK] getNet]} {
+    incr same_leaf
+  } else {
+    incr other_leaf
+  }
+}
+puts "scan input chains from a flop: $same_leaf on the same clock net, $other_leaf on another"

@@ -59,7 +59,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   the cell area: 4,807 on scan inputs and 2,143 behind input ports. The
   resizer's buffer pruning keeps the delay cells out of the hold repair; a
   trial without it cut the hold cells to 7,407 at global route, but the
-  band grew denser and the resizer then crashed in its threshold swaps. Its
+  band grew denser and the resizer then crashed in its threshold swaps.
+  3,196 of the 3,201 hold chains on scan inputs join flops on different
+  clock leaves, since the chains are stitched before the tree. Its
   sign-off run, flat timing across both levels, the scan shift simulation
   through the top's chains and the top's IR drop have therefore not run. The
   partition's own chains shift clean on its final netlist.
