@@ -525,6 +525,12 @@ to ``scan_out[c]``.
   eight vertical stripes of equal count, and each chain runs north through the
   west half of its stripe and back south through the east half. Both ends are
   then at the south edge with the scan pins.
+- At the top, the clock tree session stitches the top's own flops again in the
+  same stripes once the tree is built: the flops of one clock leaf stay
+  together, the stripe's leaves west of its middle in order northward and the
+  rest southward. Stitched only by location, three scan links in four joined
+  flops on different leaves, and each needed hold cells at FF. A flop whose
+  output is a clock (the divider) passes the chain on from its data buffer.
 - The two stages of each reset synchronizer stay together in one chain, first
   stage first.
 - Clock gates take ``scan_en`` as their test enable and are open while the chains

@@ -14,6 +14,14 @@ if {$clock_part eq "regions"} {
   exit
 }
 
+# SCAN CHAINS ALONG THE LEAVES
+source flow/lib/scan.tcl
+source flow/lib/top_scan.tcl
+source flow/lib/top_restitch.tcl
+restitch_top_chains_by_leaf [lmap index {0 1 2 3} {bank_of $index}]
+detailed_placement
+global_connect
+
 # TIMING AFTER THE TREE
 # Read again with the tree built, the SDC propagates the clock and counts the
 # port delays from the registers' mean arrival.

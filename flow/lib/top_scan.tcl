@@ -103,11 +103,7 @@ proc connect_top_chain {chain order} {
         continue
       }
       [$member findITerm SI] connect $previous_net
-      set previous_net [[$member findITerm QN] getNet]
-      if {$previous_net eq "NULL"} {
-        set previous_net [odb::dbNet_create $block "[$member getName]_scan_q"]
-        [$member findITerm QN] connect $previous_net
-      }
+      set previous_net [scan_output_net $member]
       incr members
     }
   }
@@ -121,6 +117,31 @@ proc connect_top_chain {chain order} {
   }
   $scan_out connect $previous_net
   return $members
+}
+
+# The net that carries a flop's scan output. Once the tree is built, a flop
+# whose output is a clock (the divider) has its data loads behind a buffer of
+# their own, and the chain goes on from that buffer.
+proc scan_output_net {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    [$inst findITerm QN] connect $net
+    return $net
+  }
+  if {![$net isDoNotTouch]} {
+    return $net
+  }
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$load getMaster] getName]]} {
+      set copy [[$load findITerm Y] getNet]
+      if {$copy ne "NULL" && ![$copy isDoNotTouch]} {
+        return $copy
+      }
+    }
+  }
+  error "no data buffer on the clock net [$net getName] of [$inst getName] for its scan output"
 }
 
 # The RTL ties a block's scan inputs low and leaves its scan outputs open.

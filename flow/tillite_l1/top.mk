@@ -122,6 +122,7 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/.place.sum
 
 # CLOCK TREE AND REPAIR
 # The north and east regions' trees come first, in a session of their own.
+# The tree session then stitches the top's scan chains again along its leaves.
 # Each corner is then repaired in a session of its own: the tree and SS, hold
 # at FF, then SS again for the setup paths that the hold buffers slowed.
 $(TOP_BUILD)/.cts_regions.sum: $(TOP_BUILD)/3_place.odb flow/lib/top_clock.tcl flow/$(TOP)/clock.tcl \
@@ -131,7 +132,7 @@ $(TOP_BUILD)/4_0_regions.odb: $(TOP_BUILD)/.cts_regions.sum
 	  flow/lib/top_clock.tcl)
 
 $(TOP_BUILD)/.cts_tree.sum: $(TOP_BUILD)/4_0_regions.odb flow/lib/top_clock.tcl flow/$(TOP)/clock.tcl \
-	$(TOP_LIBRARY) $(TOP_CONSTRAINTS)
+	flow/lib/scan.tcl flow/lib/top_scan.tcl flow/lib/top_restitch.tcl $(TOP_LIBRARY) $(TOP_CONSTRAINTS)
 $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/.cts_tree.sum
 	$(call top_stage,$(TOP_LOGS),cts_tree,$(TOP_ENV) CLOCK_PART=tree $(TOP_OPENROAD) flow/lib/top_clock.tcl)
 
