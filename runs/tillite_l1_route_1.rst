@@ -289,5 +289,62 @@ leaves cluster the flops otherwise. A chain order that follows the tree's
 leaves, stitched again after the tree, is the next lever, with the flow's
 10 ps hold margin on top of the SDC's 10 ps uncertainty.
 
+Scan chains along the clock leaves
+----------------------------------
+
+Over all scan links from a flop, 6,060 of 8,469 joined flops on different
+clock nets (a one-off count on ``5_1_grt.odb``). The tree session now
+stitches the top's flops again once the tree is built, in the same stripes,
+with each leaf's flops together (``flow/lib/top_restitch.tcl``, doc/plan.rst,
+scan chains). The divider's output is a clock net by then, so its successor
+takes the divider's data buffer. Taken from this run's ``3_place.odb`` to
+global route in a scratch folder with the committed scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stitched by location
+     - stitched along the leaves
+   * - leaf changes along the chains
+     - 6,060 links across leaves
+     - 549
+   * - setup after the tree's SS repair (ps)
+     - -42.5
+     - -30.9
+   * - hold at SS after it (ps)
+     - -103.9
+     - +9.5
+   * - FF hold repair: endpoints, cells inserted
+     - 4,172, 5,448
+     - 1,551, 2,357
+   * - hold cells at global route
+     - 9,238
+     - 4,896
+   * - of them on scan inputs
+     - 4,807
+     - 407
+   * - densest 10 um bin
+     - 0.68
+     - 0.60
+   * - band 30 to 40 um up: density, hold share
+     - 0.61 to 0.68, 20 to 27%
+     - 0.54 to 0.55, 6 to 8%
+   * - global-route usage, overflow
+     - 22.48%, 0
+     - 21.56%, 0
+   * - WNS before and after the global route's repair (ps)
+     - -50.9, -19.5
+     - -47.3, -16.4
+   * - hold at SS after it (ps)
+     - +2.0
+     - +3.8
+
+The densest bin left, 0.60 at the south edge (x 220 um), holds the input
+ports' hold chains (2,236 cells, four or five a port), which the delay
+cells would shorten once the resizer's crash after them is avoided. The
+flow now stitches along the leaves, so the top is taken again from global
+placement.
+
 The route had not ended when this record was written, so the top still has
 no routed database, GDS or whole sign-off run.

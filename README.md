@@ -19,7 +19,9 @@ and whole sign-off run are the open work. The status of each target is below.
 
 Figures come from the runs named in the last column, made on the RTL of commit
 ce40c78 with the flow of commit 5f11c39, the top's detailed route with that of
-commit 5dea849 (runs/index.rst lists every run). "Bank
+commit 5dea849 (runs/index.rst lists every run). The flow of commit 2317bf1
+stitches the top's scan chains along the clock leaves; the top has not yet been
+routed with it. "Bank
 run 4" is the fourth whole sign-off run of `l1_bank`; "top placement 2" is the
 top's placement after the RTL path fixes, and "top route 1" its first route.
 
@@ -60,8 +62,13 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   resizer's buffer pruning keeps the delay cells out of the hold repair; a
   trial without it cut the hold cells to 7,407 at global route, but the
   band grew denser and the resizer then crashed in its threshold swaps.
-  3,196 of the 3,201 hold chains on scan inputs join flops on different
-  clock leaves, since the chains are stitched before the tree. Its
+  3,196 of the 3,201 hold chains on scan inputs joined flops on different
+  clock leaves, since the chains were stitched before the tree. The tree
+  session now stitches them again along its leaves: taken to global route in
+  a scratch folder, that halved the hold cells (4,896), left 407 on scan
+  inputs, thinned the band under the banks to 0.55 and ended at -16.4 ps
+  with no overflow (top route 1, scan chains along the clock leaves). The
+  top is therefore taken again from global placement. Its
   sign-off run, flat timing across both levels, the scan shift simulation
   through the top's chains and the top's IR drop have therefore not run. The
   partition's own chains shift clean on its final netlist.
