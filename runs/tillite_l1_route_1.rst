@@ -293,7 +293,7 @@ Scan chains along the clock leaves
 ----------------------------------
 
 Over all scan links from a flop, 6,060 of 8,469 joined flops on different
-clock nets (a one-off count on ``5_1_grt.odb``). The tree session now
+clock nets (``scripts/placement_density.tcl`` on ``5_1_grt.odb``). The tree session now
 stitches the top's flops again once the tree is built, in the same stripes,
 with each leaf's flops together (``flow/lib/top_restitch.tcl``, doc/plan.rst,
 scan chains). The divider's output is a clock net by then, so its successor
@@ -306,9 +306,9 @@ global route in a scratch folder with the committed scripts:
    * - figure
      - stitched by location
      - stitched along the leaves
-   * - leaf changes along the chains
-     - 6,060 links across leaves
-     - 549
+   * - scan links from a flop across clock nets
+     - 6,060 of 8,469
+     - 530 of 8,491
    * - setup after the tree's SS repair (ps)
      - -42.5
      - -30.9

@@ -171,3 +171,37 @@ foreach inst [$top_block getInsts] {
   }
 }
 puts "scan input chains from a flop: $same_leaf on the same clock net, $other_leaf on another"
+
+# Every scan link from a flop, hold cells or not: whether the flop on the
+# scan input and the flop that drives it hang on the same clock net.
+set same_leaf 0
+set other_leaf 0
+foreach inst [$top_block getInsts] {
+  set scan_input [$inst findITerm SI]
+  if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} {
+    continue
+  }
+  set net [$scan_input getNet]
+  set driver ""
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match hold* [$driver getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$driver eq "" || [$driver findITerm CLK] eq "NULL"} {
+    continue
+  }
+  if {[[$driver findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]} {
+    incr same_leaf
+  } else {
+    incr other_leaf
+  }
+}
+puts "scan links from a flop: $same_leaf on the same clock net, $other_leaf on another"
