@@ -101,12 +101,12 @@ standard-cell area without macros and taps.
      - `tillite_l1 first placement <tillite_l1_place_1.rst>`_
    * - 9
      - tillite_l1
-     - global route (repaired); detailed route under way
+     - global route (repaired); detailed route stopped in pass 22
      - -19.5
      - -51
      - +2.0
      - 0
-     - 333 router markers after pass 18, not ended
+     - 153 router markers after pass 21, stopped
      - not measured
      - `tillite_l1 first route <tillite_l1_route_1.rst>`_
 

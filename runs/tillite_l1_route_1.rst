@@ -208,11 +208,24 @@ of their time in a few crowded windows:
    * - 18
      - 333
      - 34.8
+   * - 19
+     - 242
+     - 25.1
+   * - 20
+     - 175
+     - 22.4
+   * - 21
+     - 153
+     - 20.7
 
 After pass 14 the markers are spacing, shorts and end-of-line keep-outs on
 M2 and M3 (about two thirds of them), and each pass takes off about 15%.
 Pass 17 tore up more of the layout and left 1,133 markers, and pass 18, the
-longest since the first, brought them back to 333.
+longest since the first, brought them back to 333. After pass 21 the 153
+markers were end-of-line keep-outs, shorts and spacing, 99 of them on M2.
+The route was stopped in pass 22: at 20 to 25 minutes a pass it could not
+end before the session did, and the flow had by then changed its scan
+chains (below), so the top is routed again on the new placement.
 The placement under this route is densest in the south strip between x = 260
 and 330 um, 10 to 40 um up, and in the east column at x = 420 um: cell
 density up to 0.68 in 10 um bins, taps left out, with up to 26 cell pins per
@@ -346,5 +359,4 @@ cells would shorten once the resizer's crash after them is avoided. The
 flow now stitches along the leaves, so the top is taken again from global
 placement.
 
-The route had not ended when this record was written, so the top still has
-no routed database, GDS or whole sign-off run.
+So this run has no routed database, GDS or whole sign-off run.

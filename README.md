@@ -12,8 +12,10 @@ four times under the top level `tillite_l1`.
 The design is **not signed off**. The partition `l1_bank` is signed off at its
 own level: its whole sign-off run ends in SIGNOFF PASS (bank run 4). The top is
 placed, its clock tree built in regions and globally routed; its detailed route
-is slow to converge (333 router markers after pass 18, top route 1), so its GDS
-and whole sign-off run are the open work. The status of each target is below.
+was slow to converge and was stopped at 153 router markers after pass 21 (top
+route 1); the flow now stitches the top's scan chains along the clock leaves,
+which halves the hold cells in the crowded band, and the top is being taken
+through the flow again. Its GDS and whole sign-off run are the open work. The status of each target is below.
 
 ## Targets and results
 
@@ -55,8 +57,8 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 - The top is not routed. Its clock tree is built in regions and its global
   route has no overflow, but its detailed route has a long tail (39,657
   router markers after the first pass, 436 after the thirteenth, 217 after
-  the seventeenth, 333 after the nineteenth, which tore up more of the
-  layout; a late pass takes 13 to 35 minutes, top route 1). The densest windows lie in the south strip just
+  the seventeenth, 153 after the twenty-second, at 20 to 25 minutes a late
+  pass; it was stopped there, top route 1). The densest windows lie in the south strip just
   under the lower banks, where 9,238 hold buffers, all BUFx2, are up to 27% of
   the cell area: 4,807 on scan inputs and 2,143 behind input ports. The
   resizer's buffer pruning keeps the delay cells out of the hold repair; a
