@@ -110,6 +110,17 @@ standard-cell area without macros and taps.
      - not measured
      - `tillite_l1 first route <tillite_l1_route_1.rst>`_
 
+   * - 10
+     - tillite_l1
+     - global route (repaired), scan chains along the clock leaves; detailed route under way
+     - -16.4
+     - -45
+     - +3.8
+     - 0
+     - 33,842 router markers after pass 0, not ended
+     - not measured
+     - `tillite_l1 second route <tillite_l1_route_2.rst>`_
+
 The cell counts at each synthesis and the choice of the response queue depth
 are in `cell counts <cell_counts.rst>`_.
 

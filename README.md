@@ -14,8 +14,9 @@ own level: its whole sign-off run ends in SIGNOFF PASS (bank run 4). The top is
 placed, its clock tree built in regions and globally routed; its detailed route
 was slow to converge and was stopped at 153 router markers after pass 21 (top
 route 1); the flow now stitches the top's scan chains along the clock leaves,
-which halves the hold cells in the crowded band, and the top is being taken
-through the flow again. Its GDS and whole sign-off run are the open work. The status of each target is below.
+which halves the hold cells in the crowded band, and the top's second route
+is under way (33,842 markers after its first pass against 39,657, top route
+2). Its GDS and whole sign-off run are the open work. The status of each target is below.
 
 ## Targets and results
 
@@ -23,7 +24,7 @@ Figures come from the runs named in the last column, made on the RTL of commit
 ce40c78 with the flow of commit 5f11c39, the top's detailed route with that of
 commit 5dea849 (runs/index.rst lists every run). The flow of commit 2317bf1
 stitches the top's scan chains along the clock leaves; the top has not yet been
-routed with it. "Bank
+routed to the end with it (top route 2 is under way). "Bank
 run 4" is the fourth whole sign-off run of `l1_bank`; "top placement 2" is the
 top's placement after the RTL path fixes, and "top route 1" its first route.
 
@@ -33,8 +34,8 @@ top's placement after the RTL path fixes, and "top route 1" its first route.
 | four hits per cycle, 128 B per cycle | 128 B per cycle | bench `test=workload` under signoff | met |
 | 1.0 GHz at SS with 5% OCV, setup, partition | +6.9 ps | bank run 4 | met |
 | hold at FF, partition | +6.5 ps | bank run 4 | met |
-| 1.0 GHz at SS, top | -19.5 ps at global route after repair (global-route parasitics), -6.6 ps at placement with ideal clocks | top route 1, top placement 2 | open: detailed route not finished |
-| hold at FF, top | +2.0 ps at global route (SS repair session) | top route 1 | open: not routed |
+| 1.0 GHz at SS, top | -16.4 ps in the global route's repair and -20.2 ps on the estimate after it (global-route parasitics), -6.6 ps at placement with ideal clocks | top route 2, top placement 2 | open: detailed route not finished |
+| hold at FF, top | +9.7 ps after the FF hold repair (placement estimates); +3.8 ps at SS at global route | top route 2 | open: not routed |
 | flat timing across both levels | not run | | open: the top is not routed |
 | no control output unknown after reset (four-state) | 0 unknown in each of three reset sequences, RTL and both synthesized netlists | `scripts/reset_xcheck` | met |
 | partition utilization 53% | 53.1% at floorplan, 55.4% routed | bank run 4 | open: 2.3 points over after the tree, repair and ECO |
