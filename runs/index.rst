@@ -117,7 +117,7 @@ standard-cell area without macros and taps.
      - -45
      - +3.8
      - 0
-     - 33,842 router markers after pass 0, not ended
+     - 10,899 router markers after pass 1, not ended
      - not measured
      - `tillite_l1 second route <tillite_l1_route_2.rst>`_
 

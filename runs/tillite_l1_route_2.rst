@@ -62,8 +62,11 @@ Started at 12 threads on this global route:
    * - 0
      - 39,657 (31.5 min at 6 threads, 16.6 at 12)
      - 33,842 (19.0 min at 12 threads)
+   * - 1
+     - 14,233
+     - 10,899
 
-The first pass left 15% fewer markers. Above M2 they fell by a fifth to a
+The first pass left 15% fewer markers and the second 23% fewer. Above M2 they fell by a fifth to a
 third (M3 spacing 1,742 against 2,028, M4 end-of-line keep-outs 2,233
 against 3,004), but M2 kept nearly as many (6,177 end-of-line keep-outs
 against 6,345, 2,397 shorts against 2,528), so the crowding on M2 is not
