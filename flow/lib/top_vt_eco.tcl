@@ -14,6 +14,21 @@ set swap_list $build_dir/$target.swaps
 # it.
 read_corner_libraries [list $corner]
 read_db $build_dir/$source.odb
+
+# NAMES
+# The tree's taps for the sampler macros were named from the macros' pin
+# names with the hierarchy's escapes kept (clknet_tap_g_sampler\_0\__...),
+# and the timer cannot read those back from a SPEF (STA-1670). Such nets and
+# cells lose their backslashes here, the first session after the route. Other
+# names keep theirs: there a backslash escapes a bracket of the hierarchy.
+foreach object [concat [[ord::get_db_block] getNets] [[ord::get_db_block] getInsts]] {
+  set name [$object getName]
+  if {[regexp {^clk(net|buf)_tap_} $name] && [string first "\\" $name] >= 0} {
+    set plain [string map {"\\" ""} $name]
+    puts "eco: rename $name to $plain"
+    $object rename $plain
+  }
+}
 set ::clock_tree_built 1
 read_constraints
 
