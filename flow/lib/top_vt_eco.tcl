@@ -21,20 +21,28 @@ read_db $build_dir/$source.odb
 # and the timer cannot read those back from a SPEF (STA-1670). Such nets and
 # cells lose their backslashes here, the first session after the route. Other
 # names keep theirs: there a backslash escapes a bracket of the hierarchy.
-foreach object [concat [[ord::get_db_block] getNets] [[ord::get_db_block] getInsts]] {
-  set name [$object getName]
-  if {[regexp {^clk(net|buf)_tap_} $name] && [string first "\\" $name] >= 0} {
-    set plain [string map {"\\" ""} $name]
-    puts "eco: rename $name to $plain"
-    $object rename $plain
+proc plain_tap_names {block} {
+  foreach object [concat [$block getNets] [$block getInsts]] {
+    set name [$object getName]
+    if {[regexp {^clk(net|buf)_tap_} $name] && [string first "\\" $name] >= 0} {
+      set plain [string map {"\\" ""} $name]
+      puts "eco: rename $name to $plain"
+      $object rename $plain
+    }
   }
 }
+plain_tap_names [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
 
 # PARASITICS
 # The slow session extracts the routed layout with the platform's rules, as
 # the reports and sign-off do, and the fast session reads the same SPEF.
+# The extraction rewrites the routed wires in memory (a net of 613 wire
+# codes kept 122), and a database saved after it had 23,921 rule markers in
+# a 10 um window that held 5 before. The slow session therefore saves
+# nothing that it extracted: its swaps go onto a fresh copy of the routed
+# database (below).
 if {$corner eq "slow"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -108,12 +116,32 @@ if {$corner eq "slow"} {
   }
   close $channel
   puts "eco: [dict size $swapped] cells swapped to SLVT, setup after [format %.1f [worst_slack max]] ps"
+
+  # The same renames and swaps on a fresh copy of the routed database, which
+  # is what this session saves.
+  set fresh [odb::dbDatabase_create]
+  odb::read_db $fresh $build_dir/$source.odb
+  set fresh_block [[$fresh getChip] getBlock]
+  plain_tap_names $fresh_block
+  dict for {name master} $swapped {
+    set inst [$fresh_block findInst $name]
+    set fast [$fresh findMaster [[[$top_block findInst $name] getMaster] getName]]
+    if {$inst eq "NULL" || $fast eq "NULL" || ![$inst swapMaster $fast]} {
+      error "eco: cannot swap $name in the fresh copy"
+    }
+  }
+  report_design_area
+  odb::write_db $fresh $build_dir/$target.tmp.odb
+  file rename -force $build_dir/$target.tmp.odb $build_dir/$target.odb
+  exit
 } else {
   # Hold: each path under zero at this corner gives back the swaps on it.
   set channel [open $build_dir/$source.swaps]
   set swapped [dict create]
+  # Split by hand: a name's backslashes are part of it, not list escapes.
   foreach line [split [read -nonewline $channel] \n] {
-    dict set swapped {*}$line
+    lassign [split $line " "] name master
+    dict set swapped $name $master
   }
   close $channel
   puts "eco: hold before [format %.1f [worst_slack min]] ps, [dict size $swapped] swapped cells"
