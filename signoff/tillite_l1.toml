@@ -45,10 +45,10 @@ input_ns = [0.0, 0.50]
 output_ns = [0.0, 0.50]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after placement, while the RTL ties scan_out low"
+reason = "scan flops are swapped in and the chains stitched after placement, while the RTL ties scan_out and the banks' scan inputs low; the banks' scan inputs are read only while scan_en is high"
 
 # STRUCTURE
 [[allow]]
@@ -82,12 +82,6 @@ scheme = "synchroniser"
 from = ["rst_core_n", "rst_axi_n"]
 modes = ["func"]
 reason = "both reset pins are asynchronous and pass two-flop synchronizers on core_clk"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-modes = ["shift"]
-reason = "in scan mode the core reset bypasses its synchronizer and comes from the pin, which the tester holds inactive while the chains shift"
 
 # POWER
 [power]
