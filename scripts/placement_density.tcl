@@ -6,11 +6,14 @@
 #   FLOW_BLOCK=tillite_l1 FLOW_BUILD=build/tillite_l1 FLOW_THREADS=2 \
 #   FLOW_SDC=flow/tillite_l1/flow.sdc DENSITY_STAGE=5_1_grt \
 #   openroad -no_init -exit scripts/placement_density.tcl
+#
+# DENSITY_BIN sets the bin's side in um (10 if unset). Bins of 2 um find a
+# stack of pin-dense cells that a 10 um bin averages away.
 source flow/lib/util.tcl
 read_lefs
 read_db $build_dir/$::env(DENSITY_STAGE).odb
 set top_block [ord::get_db_block]
-set bin 10.0
+set bin [expr {[info exists ::env(DENSITY_BIN)] ? double($::env(DENSITY_BIN)) : 10.0}]
 set area [dict create]
 set pins [dict create]
 set hold [dict create]
@@ -37,10 +40,19 @@ dict for {key value} $area {
   lappend rows [list {*}$key [expr {$value / ($bin * $bin)}] [dict get $pins $key] \
     [expr {[dict get $hold $key] / $value}]]
 }
-puts [format "%8s %8s %8s %6s %10s" x_um y_um density pins hold_share]
+puts "densest bins of $bin um by cell area"
+puts [format "%8s %8s %8s %6s %10s %10s" x_um y_um density pins pins_um2 hold_share]
 foreach row [lrange [lsort -real -decreasing -index 2 $rows] 0 19] {
   lassign $row x y density count hold_share
-  puts [format "%8.0f %8.0f %8.2f %6d %10.2f" [expr {$x * $bin}] [expr {$y * $bin}] $density $count $hold_share]
+  puts [format "%8.1f %8.1f %8.2f %6d %10.1f %10.2f" [expr {$x * $bin}] [expr {$y * $bin}] $density $count \
+    [expr {$count / ($bin * $bin)}] $hold_share]
+}
+puts "densest bins of $bin um by pins"
+puts [format "%8s %8s %8s %6s %10s %10s" x_um y_um density pins pins_um2 hold_share]
+foreach row [lrange [lsort -integer -decreasing -index 3 $rows] 0 9] {
+  lassign $row x y density count hold_share
+  puts [format "%8.1f %8.1f %8.2f %6d %10.1f %10.2f" [expr {$x * $bin}] [expr {$y * $bin}] $density $count \
+    [expr {$count / ($bin * $bin)}] $hold_share]
 }
 
 # HOLD BUFFERS BY PATH
