@@ -112,13 +112,13 @@ standard-cell area without macros and taps.
 
    * - 10
      - tillite_l1
-     - global route (repaired), scan chains along the clock leaves; detailed route under way
-     - -16.4
-     - -45
-     - +3.8
+     - detailed route held to twelve passes, SLVT stage, fill, GDS; whole sign-off run in three parts
+     - -14.9
+     - -60
+     - -53.8
      - 0
-     - 10,899 router markers after pass 1, not ended
-     - not measured
+     - 144 router markers after pass 11; 148 routing items, 9 LVS shorts, DRC 700 items
+     - 6,491
      - `tillite_l1 second route <tillite_l1_route_2.rst>`_
 
 The cell counts at each synthesis and the choice of the response queue depth

@@ -7,26 +7,28 @@ distance search, and an AXI4-Lite register block. It is built in ASAP7 for
 1.0 GHz at SS (0.63 V, 100 C) as one hardened bank partition, `l1_bank`, placed
 four times under the top level `tillite_l1`.
 
-![tillite_l1 placement](runs/pictures/tillite_l1_place_2.png)
-
 The design is **not signed off**. The partition `l1_bank` is signed off at its
-own level: its whole sign-off run ends in SIGNOFF PASS (bank run 4). The top is
-placed, its clock tree built in regions and globally routed; its detailed route
-was slow to converge and was stopped at 153 router markers after pass 21 (top
-route 1); the flow now stitches the top's scan chains along the clock leaves,
-which halves the hold cells in the crowded band, and the top's second route
-is under way (33,842 markers after its first pass against 39,657, top route
-2). Its GDS and whole sign-off run are the open work. The status of each target is below.
+own level: its whole sign-off run ends in SIGNOFF PASS (bank run 4). The top
+has a routed database and a GDS (top route 2): its detailed route was held
+to twelve router passes and left 144 markers, 127 of them in one 2 by 7 um
+window; its whole sign-off run, in three parts, passes placement, macros,
+grid, power, corners, parasitics, sdc, constrained, exceptions, levels and
+every logic check, and misses routing, LVS, DRC, slack, electrical, clocks and
+IR. The scan shift through the top's eight chains passes; flat timing
+misses. The status of each target is below.
+
+![tillite_l1 routed](runs/pictures/tillite_l1_final_route2.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column, made on the RTL of commit
-ce40c78 with the flow of commit 5f11c39, the top's detailed route with that of
-commit 5dea849 (runs/index.rst lists every run). The flow of commit 2317bf1
-stitches the top's scan chains along the clock leaves; the top has not yet been
-routed to the end with it (top route 2 is under way). "Bank
-run 4" is the fourth whole sign-off run of `l1_bank`; "top placement 2" is the
-top's placement after the RTL path fixes, and "top route 1" its first route.
+ce40c78. Bank run 4 used the flow of commit 5f11c39. Top route 2 was placed,
+clocked and globally routed with the flow of commit 2317bf1, routed in detail
+with that of commit 4b1568a, and taken through the SLVT stage, fill and GDS
+with that of commit 05424cb; its sign-off run used the configuration of
+commit 8bb0a2a (runs/index.rst lists every run). "Bank run 4" is the fourth
+whole sign-off run of `l1_bank`; "top route 2" is the top's second route
+(runs/tillite_l1_route_2.rst).
 
 | target (requirements) | measured | source | status |
 |---|---|---|---|
@@ -34,19 +36,20 @@ top's placement after the RTL path fixes, and "top route 1" its first route.
 | four hits per cycle, 128 B per cycle | 128 B per cycle | bench `test=workload` under signoff | met |
 | 1.0 GHz at SS with 5% OCV, setup, partition | +6.9 ps | bank run 4 | met |
 | hold at FF, partition | +6.5 ps | bank run 4 | met |
-| 1.0 GHz at SS, top | -16.4 ps in the global route's repair and -20.2 ps on the estimate after it (global-route parasitics), -6.6 ps at placement with ideal clocks | top route 2, top placement 2 | open: detailed route not finished |
-| hold at FF, top | +9.7 ps after the FF hold repair (placement estimates); +3.8 ps at SS at global route | top route 2 | open: not routed |
-| flat timing across both levels | not run | | open: the top is not routed |
+| 1.0 GHz at SS, top | -14.9 ps (6 endpoints: rsp*_ready into the output stages' clock-gate enables) | top route 2, sign-off | open |
+| hold at FF, top | -53.8 ps (163 endpoints); -25.6 ps at SS; -363 ps at SS in the shift mode | top route 2, sign-off | open |
+| flat timing across both levels | setup -178 ps at SS, hold -50 ps at FF; 515 drivers without parasitics | `scripts/flat_timing`, top route 2 with bank run 4 | open |
+| scan shift through every chain on the final netlists | top: 8 chains of 2,909 to 2,916 flops, clean; partition: 8 chains, clean | `scripts/scan_shift`, top route 2, bank run 4 | met |
 | no control output unknown after reset (four-state) | 0 unknown in each of three reset sequences, RTL and both synthesized netlists | `scripts/reset_xcheck` | met |
 | partition utilization 53% | 53.1% at floorplan, 55.4% routed | bank run 4 | open: 2.3 points over after the tree, repair and ECO |
 | plain channels at most 12 um | 8.04 um and 8.00 um | top floorplan | met |
-| SLVT at most 35% of cells at each level | 4.2% bank, 7.1% top | `scripts/vt_share`, placements | met |
-| static IR drop at most 3% per rail (partition share 1.0%, top 2.0%) | partition 0.62% (VSS), 0.60% (VDD); top not analysed | bank run 4 | partition met, top open |
+| SLVT at most 35% of cells at each level | 4.2% bank; top 7.1% at placement, 12.7% after the SLVT stage | `scripts/vt_share` (bank, top placement), flow report (top route 2) | met |
+| static IR drop at most 3% per rail (partition share 1.0%, top 2.0%) | partition 0.62% (VSS), 0.60% (VDD); top VDD 16.2% at one channel cell, VSS not analysed | bank run 4, top route 2 | partition met, top open |
 | 50 SRAM macros | 32 + 16 + 2 | RTL and both floorplans | met |
 | about 95,000 cells (20,000 a partition, 15,000 top) | 15,598 a partition and 28,210 top synthesized (90,602); 19,531 and 32,978 placed | flow synthesis, bank run 4, top placement 2 | recorded, not padded |
 | DRC and LVS, partition | pass | bank runs 2 to 4 | met |
-| DRC and LVS, top | not run | | open |
-| both levels sign off flat | bank SIGNOFF PASS, recorded in `runs/signoff.csv`; top not run whole | bank run 4 | partition met, top open |
+| DRC and LVS, top | LVS: 9 shorts; DRC: 697 M6 maximum-width items on the M5 to M8 via stacks of the top's grid, 3 in the router's window; routing check 148 items | top route 2, sign-off | open |
+| both levels sign off flat | bank SIGNOFF PASS, recorded in `runs/signoff.csv`; top whole run in three parts, not passing | bank run 4, top route 2 | partition met, top open |
 
 ## Open items
 
@@ -55,31 +58,43 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 - The partition's utilization is 55.4% after routing against 53%. The outline was
   sized for 53% at floorplan, and the tree, repair, scan swap and ECO hold cells
   added 2.3 points.
-- The top is not routed. Its clock tree is built in regions and its global
-  route has no overflow, but its detailed route has a long tail (39,657
-  router markers after the first pass, 436 after the thirteenth, 217 after
-  the seventeenth, 153 after the twenty-second, at 20 to 25 minutes a late
-  pass; it was stopped there, top route 1). The densest windows lie in the south strip just
-  under the lower banks, where 9,238 hold buffers, all BUFx2, are up to 27% of
-  the cell area: 4,807 on scan inputs and 2,143 behind input ports. The
-  resizer's buffer pruning keeps the delay cells out of the hold repair; a
-  trial without it cut the hold cells to 7,407 at global route, but the
-  band grew denser and the resizer then crashed in its threshold swaps.
-  3,196 of the 3,201 hold chains on scan inputs joined flops on different
-  clock leaves, since the chains were stitched before the tree. The tree
-  session now stitches them again along its leaves: taken to global route in
-  a scratch folder, that halved the hold cells (4,896), left 407 on scan
-  inputs, thinned the band under the banks to 0.55 and ended at -16.4 ps
-  with no overflow (top route 1, scan chains along the clock leaves). The
-  top is therefore taken again from global placement. Its
-  sign-off run, flat timing across both levels, the scan shift simulation
-  through the top's chains and the top's IR drop have therefore not run. The
-  partition's own chains shift clean on its final netlist.
-- The top's routed layout has two scripted ECO stages, not yet run on the top:
-  SLVT swaps on the failing setup paths, which move no wire (`make top_vt`, on
-  the way to the fill; on the partition's routed database it took setup from
-  -19.6 to +6.6 ps), and a repair with a new route of the changed nets for
-  hold misses (`make top_eco`).
+- The top's detailed route does not end within a working session: at 12
+  threads its late passes use two cores or fewer. It is held to passes 0 to
+  11 (2 h 44 min), which left 144 markers (top route 2). 127 of them lie over
+  a stack of 100 OA222x2 cells that the region `port_0` takes in as gates in
+  front of its registers and that the placer pushes against the region's
+  east edge; 16 are M6 spacings along the banks' east edges. Two region
+  trials (taller regions for ports 2 and 3; one level of gates instead of
+  three) removed the stack but moved the crowding within the south strip
+  between x = 215 and 330 um and cost hold at SS; neither is in the flow.
+  That part of the strip holds more logic than its rows carry at the density
+  the router clears.
+- Timing on the routed top: setup -14.9 ps at SS on the response ready
+  inputs into the output stages' clock gates; hold -53.8 ps at FF on 163
+  endpoints (the sampler macros' data inputs, whose tap clocks them about
+  100 ps after their registers; `miss_ready` and `fill_valid` into their
+  first flops; the miss output queue), where the FF repair after the tree
+  had left +9.7 ps on placement estimates; and -363 ps at SS in the shift
+  mode on AXI inputs into registers that scan mode clocks from core_clk
+  through the clock mux. The flow repairs hold in the functional mode only.
+  The SLVT stage (`make top_vt`) took the extracted setup from -134 ps to
+  +4.7 ps with 3,023 swaps; `make top_eco`, the repair with a new route of
+  the changed nets, has not run on the top.
+- Electrical: the `scan_mode` net is held by case analysis, so it is neither
+  buffered at its port nor repaired (758 ps slew), and the landing buffers'
+  inputs from `u_bank2` are driven across `u_bank0` with up to 555 ps; 600
+  pins are over the 320 ps limit at SS. The clock pins' slew at TT is 114.5
+  ps against 60 on 339 of 8,560 pins.
+- IR: the top's VDD drop is 16.2% at one cell in the channel between the
+  bank rows (average 2.8 mV); VSS was not analysed, because the generated
+  feed point list (`make feed_points`) holds a point past the end of an M9
+  strap.
+- DRC: 697 of the deck's 700 items are M6 pieces 1.57 um tall (the limit
+  is 640 nm) in the via stacks that join the top's M5 straps to its M8
+  straps; 3 lie in the router's window.
+- Flat timing across both levels: setup -178 ps at SS, where the banks' first
+  input cells see the slow slew of the top's nets, and 515 drivers without
+  parasitics.
 - `runs/signoff.csv` holds the partition's row; the top's is written from its
   first passing whole run.
 - The top is 28,210 cells at synthesis against the requirements' 15,000, because
