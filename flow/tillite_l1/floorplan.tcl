@@ -114,6 +114,14 @@ set sampler_y [legal_macro_y [expr {$core_bottom + $macro_halo + 2.16}] $sampler
 place_macro_at [sampler_macro_of 0] $sampler_zero_x $sampler_y R0
 place_macro_at [sampler_macro_of 1] $sampler_one_x $sampler_y MY
 
+# ROWS BY THE MACROS
+# The rows stop a row further from a macro's top and bottom than its halo.
+# The rail of the row next to the halo can lie within 0.05 um of it, where
+# the grid puts no via to the M5 straps: two such VDD rails, under and over
+# the upper banks, were fed only along themselves, 200 um between straps,
+# and read a 16% drop (top route 2). The tap step cuts again at the halo.
+cut_rows -halo_width_x $macro_halo -halo_width_y [expr {$macro_halo + $row_height}]
+
 # PLACEMENT BLOCKAGES
 # Rows under the banks go with the tap step. These blockages keep the top's
 # cells off the banks and their halos in every later legalization too.

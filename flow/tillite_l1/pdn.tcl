@@ -20,7 +20,10 @@ add_pdn_stripe -grid core -layer M9 -width $m9_strap_width \
   -offset [expr {$m9_strap_pitch / 4}] -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08}
+# The M6 and M7 pieces of an M5 to M8 stack span the cut rows; the deck
+# allows M6 640 nm across its direction, and a full M8 strap's width of rows
+# (1.57 um) broke that 697 times (top route 2).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SAMPLER MACROS
