@@ -468,12 +468,15 @@ if {$stage eq "5_1_grt"} {
 if {$stage eq "3_place"} {
   set m9 [[ord::get_db_tech] findLayer M9]
   set strap_centres {}
+  set strap_spans {}
   foreach net_name {VDD VSS} {
     set centres {}
     foreach swire [[$top_block findNet $net_name] getSWires] {
       foreach box [$swire getWires] {
         if {![$box isVia] && [$box getTechLayer] eq $m9} {
-          lappend centres [dbu_to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+          set centre [dbu_to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+          lappend centres $centre
+          dict lappend strap_spans $net_name $centre [list [dbu_to_um [$box yMin]] [dbu_to_um [$box yMax]]]
         }
       }
     }
@@ -498,8 +501,19 @@ if {$stage eq "3_place"} {
       for {set y [expr {$bump_pitch / 2 + $shift * $bump_pitch}]} {$y + $half_pad < $die_height} \
           {set y [expr {$y + $bump_pitch}]} {
         incr bump_count
+        # A point past the end of the strap feeds nothing: the pad's points
+        # are kept where the strap under it runs.
         for {set offset -$half_pad} {$offset <= $half_pad} {set offset [expr {$offset + $feed_point_step}]} {
-          lappend points [format {["M9", %.3f, %.3f]} $nearest [expr {$y + $offset}]]
+          set point_y [expr {$y + $offset}]
+          set on_strap 0
+          foreach {centre span} [dict get $strap_spans $net_name] {
+            if {$centre == $nearest && $point_y >= [lindex $span 0] && $point_y <= [lindex $span 1]} {
+              set on_strap 1
+            }
+          }
+          if {$on_strap} {
+            lappend points [format {["M9", %.3f, %.3f]} $nearest $point_y]
+          }
         }
       }
       set x_target [expr {$x_target + $bump_pitch}]
