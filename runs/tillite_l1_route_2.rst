@@ -315,3 +315,34 @@ of banks 1 and 3 and the west-facing pins of the sampler macros meet, holds
 more logic than its rows carry at the density the router clears. The
 stack itself is a property of the cone rule at a region's edge and is the
 first cause of the markers left after twelve passes.
+
+Causes read from this run, and what the flow does about them
+-------------------------------------------------------------
+
+- IR: the two VDD rails next to the halo under and over the upper banks lie
+  within 0.05 um of it, where the grid puts no via to the M5 straps; each
+  was fed only along itself, 200 um between straps, with 239 cells on them
+  (``scripts/rail_straps.tcl`` on this layout). Commit 21c28a0 cuts the
+  rows a row further from a macro's top and bottom; on a scratch floorplan
+  and placement the report then lists no such rail and placement is legal.
+- DRC: the 697 M6.W.2 items are the 54 by 1,574 nm M6 pieces of the M5 to
+  M8 via stacks (2,762 pieces over 640 nm in the grid). Commit 21c28a0
+  keeps those stacks to six cut rows; the tallest piece is then 454 nm.
+- VSS IR: the feed point at (28.04, 358.0) um lay past its strap's end;
+  commit 6a7f4ea keeps each pad's points on its strap and the list is
+  generated again (558 VSS points against 567).
+- Shift-mode hold: in scan mode the AXI registers take core_clk through
+  the clock mux's B1 input, behind a chain of 16 BUFx12 delay buffers that
+  the tree builder balanced there (``delaybuf_4`` to ``delaybuf_19``); they
+  are clocked at 0.99 ns at SS against a mean of 0.58 ns, so every AXI input
+  misses hold by up to 363 ps. Not yet mended.
+- The scan ports' buffers: the tree session's new stitch takes the old
+  chains apart and removes every buffer left without loads, the ports'
+  buffers on scan_in and scan_out among them, so the chains meet 8 ports
+  directly. Not yet mended.
+- The ``scan_mode`` net is held by case analysis in every flow session, so
+  neither the port buffering nor the repair touches it; it runs 210 um
+  from the south pin to the clock mux at the east edge. Not yet mended.
+- The sampler macros' taps clock them about 100 ps after their registers at
+  FF, against the macro's 50 ps hold; the FF repair on placement estimates
+  had seen +9.7 ps. Not yet read further.
