@@ -87,11 +87,15 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   ps against 60 on 339 of 8,560 pins.
 - IR: the top's VDD drop is 16.2% at one cell in the channel between the
   bank rows (average 2.8 mV); VSS was not analysed, because the generated
-  feed point list (`make feed_points`) holds a point past the end of an M9
-  strap.
+  feed point list (`make feed_points`) held a point past the end of an M9
+  strap. The flow after top route 2 cuts the rows a row further from the
+  macros' tops and bottoms, so that no cell sits on a rail that the M5
+  straps leave unfed (`scripts/rail_straps.tcl`), and keeps the feed points
+  on their straps; the top has not been routed with it yet.
 - DRC: 697 of the deck's 700 items are M6 pieces 1.57 um tall (the limit
   is 640 nm) in the via stacks that join the top's M5 straps to its M8
-  straps; 3 lie in the router's window.
+  straps; 3 lie in the router's window. The flow after top route 2 keeps
+  those stacks to six cut rows (454 nm); not yet routed.
 - Flat timing across both levels: setup -178 ps at SS, where the banks' first
   input cells see the slow slew of the top's nets, and 515 drivers without
   parasitics.
