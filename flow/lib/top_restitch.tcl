@@ -13,21 +13,46 @@ proc restitch_top_chains_by_leaf {blocks} {
   # TAKE THE OLD CHAINS APART
   # The scan inputs of the top's flops and the banks, and the scan output
   # ports, leave their nets. A buffer that repair had put on a scan link is
-  # left without loads and goes, with its net.
+  # left without loads and goes, with its net. The ports' own buffers stay:
+  # an output port keeps its buffer, whose input leaves the chain instead.
   foreach inst [instances_by_master {^SDFH}] {
     [$inst findITerm SI] disconnect
   }
+  set port_buffers {}
   for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
     foreach inst $blocks {
       [$inst findITerm "$::scan_in_port\[$chain\]"] disconnect
     }
-    [$top_block findBTerm "$::scan_out_port\[$chain\]"] disconnect
+    set scan_out [$top_block findBTerm "$::scan_out_port\[$chain\]"]
+    set out_net [$scan_out getNet]
+    set driver ""
+    if {$out_net ne "NULL"} {
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]
+            && [llength [$out_net getITerms]] == 1} {
+          set driver [$iterm getInst]
+        }
+      }
+    }
+    if {$driver ne ""} {
+      [$driver findITerm A] disconnect
+      lappend port_buffers $driver
+    } else {
+      $scan_out disconnect
+    }
+    set in_net [[$top_block findBTerm "$::scan_in_port\[$chain\]"] getNet]
+    if {$in_net ne "NULL"} {
+      set buffer [port_buffer_on $in_net]
+      if {$buffer ne ""} {
+        lappend port_buffers $buffer
+      }
+    }
   }
   set removed 0
   for {set pass 0} {$pass < 16} {incr pass} {
     set idle {}
     foreach inst [$top_block getInsts] {
-      if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      if {![regexp {^BUF} [[$inst getMaster] getName]] || $inst in $port_buffers} {
         continue
       }
       set output [[$inst findITerm Y] getNet]

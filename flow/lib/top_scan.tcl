@@ -94,6 +94,15 @@ proc connect_top_chain {chain order} {
     set previous_net [odb::dbNet_create $block "$::scan_in_port\[$chain\]"]
     $scan_in connect $previous_net
   }
+  # Once the ports are buffered, the chain starts behind the input's buffer.
+  set port_buffer [port_buffer_on $previous_net]
+  if {$port_buffer ne ""} {
+    set previous_net [[$port_buffer findITerm Y] getNet]
+    if {$previous_net eq "NULL"} {
+      set previous_net [odb::dbNet_create $block "[$port_buffer getName]_scan"]
+      [$port_buffer findITerm Y] connect $previous_net
+    }
+  }
 
   set members 0
   foreach unit $order {
@@ -108,15 +117,57 @@ proc connect_top_chain {chain order} {
     }
   }
 
+  # Once the ports are buffered, the chain ends on the output's buffer,
+  # whose input the new stitch has left open.
+  set old_net [$scan_out getNet]
+  if {$old_net ne "NULL"} {
+    set driver [output_port_buffer $old_net]
+    if {$driver ne ""} {
+      [$driver findITerm A] connect $previous_net
+      return $members
+    }
+  }
   # The RTL ties the scan outputs low. The tie cell and its buffer go, because
   # the old net keeps the port's name.
-  set old_net [$scan_out getNet]
   if {$old_net ne "NULL"} {
     $scan_out disconnect
     remove_constant_driver $old_net
   }
   $scan_out connect $previous_net
   return $members
+}
+
+# The buffer that a port's net feeds, when that is its only load.
+proc port_buffer_on {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {[regexp {^BUF} [[$inst getMaster] getName]] && [[[lindex $loads 0] getMTerm] getName] eq "A"} {
+    return $inst
+  }
+  return ""
+}
+
+# The buffer that drives an output port's net and nothing else, with its
+# input open, as the new stitch leaves it.
+proc output_port_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]] && [[$inst findITerm A] getNet] eq "NULL"
+          && [llength [$net getITerms]] == 1} {
+        return $inst
+      }
+    }
+  }
+  return ""
 }
 
 # The net that carries a flop's scan output. Once the tree is built, a flop

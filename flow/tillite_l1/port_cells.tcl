@@ -50,3 +50,47 @@ if {$moved == 0} {
   error "no AXI output cells found"
 }
 puts "place: $moved AXI output cells moved to their pins"
+
+# SCAN MODE
+# scan_mode is held by case analysis in every flow session, so the port
+# buffering skips it and the repair leaves its net alone. It runs from the
+# south pins' centre to the clock mux and a few gates at the east edge, over
+# 200 um, and read 758 ps of slew there (top route 2). It gets a buffer at
+# its pin and another beside its far loads.
+set mode_port [$top_block findBTerm scan_mode]
+set mode_net [$mode_port getNet]
+set mode_box [$mode_port getBBox]
+set mode_x [expr {([$mode_box xMin] + [$mode_box xMax]) / 2}]
+set mode_y [expr {([$mode_box yMin] + [$mode_box yMax]) / 2}]
+set far_pins {}
+set far_x 0
+set far_y 0
+foreach iterm [$mode_net getITerms] {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  if {abs($x - $mode_x) + abs($y - $mode_y) > [um 60]} {
+    lappend far_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    incr far_x $x
+    incr far_y $y
+  }
+}
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets [$mode_net getName]] \
+  -location [list [dbu_to_um $mode_x] [dbu_to_um [expr {$mode_y + [um 2]}]]] \
+  -buffer_name scan_mode_port_buffer -net_name scan_mode_buffered
+# The new buffer is then the pin net's only load (insert_buffer numbers the
+# names that it is given).
+set mode_loads [[$mode_port getNet] getITerms]
+if {[llength $mode_loads] != 1} {
+  error "scan_mode pin net has [llength $mode_loads] loads after its buffer"
+}
+set mode_buffer [[lindex $mode_loads 0] getInst]
+set mode_buffered [[$mode_buffer findITerm Y] getNet]
+if {[llength $far_pins] > 0} {
+  set count [llength $far_pins]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$mode_buffered getName]] -load_pins $far_pins \
+    -location [list [dbu_to_um [expr {$far_x / $count}]] [dbu_to_um [expr {$far_y / $count}]]] \
+    -buffer_name scan_mode_far_buffer -net_name scan_mode_far
+}
+puts "place: scan_mode buffered at its pin, [llength $far_pins] loads behind a second buffer"
