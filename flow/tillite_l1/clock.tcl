@@ -706,24 +706,11 @@ refresh_clock_timing
 puts [format "clock: south tree %.1f ps behind the latest branch, %d root delay stages, south flops %.1f ps" \
   $lateness $root_stages [mean_arrival $south_flops]]
 
-# LOCAL TAPS
-# The sampler macros join the register tree at its mean, each from a tree
-# net close by.
-set flop_mean [mean_arrival $core_flops]
-set sinks {}
-foreach iterm $sampler_clock_pins {
-  lappend sinks $iterm $flop_mean
-}
-hang_sinks $sinks
-
 # TRIM
 set flop_mean [mean_arrival $core_flops]
 set sinks [list $divider_clock [expr {$flop_mean - $axi_lag}]]
 foreach iterm $bank_clock_pins lag $bank_lags {
   lappend sinks $iterm [expr {$flop_mean - $bank_insertion + $lag}]
-}
-foreach iterm $sampler_clock_pins {
-  lappend sinks $iterm $flop_mean
 }
 set group_stage [expr {[mean_arrival $port_flops] - [clock_arrival [iterm_name $port_group_input]]}]
 lappend sinks $port_group_input [expr {$flop_mean - $port_flop_lead_ps - $group_stage}]
@@ -806,6 +793,20 @@ set stages [refine_trim $port_group_input [mean_arrival $port_flops] \
   [expr {$flop_mean - $port_flop_lead_ps}] $port_stage_ps]
 puts "clock: port flop trim of $stages stages"
 refresh_clock_timing
+
+# LOCAL TAPS
+# The sampler macros join the register tree at its mean, each from a tree
+# net close by, once every trim is in. Hung before the trim, sampler 1 took
+# a leaf of the east region's tree, whose input the trim then delayed: it
+# was clocked at 663.4 ps at SS against its estimate of 565.7, 103 ps after
+# its registers at FF, and missed the macro's 50 ps hold by 50 ps there
+# (top route 2).
+set flop_mean [mean_arrival $core_flops]
+set sinks {}
+foreach iterm $sampler_clock_pins {
+  lappend sinks $iterm $flop_mean
+}
+hang_sinks $sinks
 
 # RESULT
 set flop_mean [mean_arrival $core_flops]
