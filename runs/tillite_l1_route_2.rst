@@ -331,18 +331,35 @@ Causes read from this run, and what the flow does about them
 - VSS IR: the feed point at (28.04, 358.0) um lay past its strap's end;
   commit 6a7f4ea keeps each pad's points on its strap and the list is
   generated again (558 VSS points against 567).
+- The sampler macros' taps: sampler 1 took a leaf of the east region's
+  tree before the trim delayed that region's input, and was clocked at
+  663.4 ps at SS against its estimate of 565.7. Commit f401af8 hangs the
+  taps after every trim; on a scratch tree the samplers are then clocked at
+  590.5 and 605.4 ps against a register mean of 615.4 ps.
 - Shift-mode hold: in scan mode the AXI registers take core_clk through
   the clock mux's B1 input, behind a chain of 16 BUFx12 delay buffers that
   the tree builder balanced there (``delaybuf_4`` to ``delaybuf_19``); they
   are clocked at 0.99 ns at SS against a mean of 0.58 ns, so every AXI input
   misses hold by up to 363 ps. Not yet mended.
-- The scan ports' buffers: the tree session's new stitch takes the old
-  chains apart and removes every buffer left without loads, the ports'
-  buffers on scan_in and scan_out among them, so the chains meet 8 ports
-  directly. Not yet mended.
-- The ``scan_mode`` net is held by case analysis in every flow session, so
-  neither the port buffering nor the repair touches it; it runs 210 um
-  from the south pin to the clock mux at the east edge. Not yet mended.
-- The sampler macros' taps clock them about 100 ps after their registers at
-  FF, against the macro's 50 ps hold; the FF repair on placement estimates
-  had seen +9.7 ps. Not yet read further.
+- The scan ports' buffers: the tree session's new stitch took the old
+  chains apart and removed every buffer left without loads, the ports'
+  buffers on scan_in and scan_out among them, so the chains met 8 ports
+  directly. The ``scan_mode`` net is held by case analysis in every flow
+  session, so neither the port buffering nor the repair touched it; it runs
+  210 um from the south pin to the clock mux at the east edge. Commit
+  88df9bf keeps the ports' buffers through the stitch and buffers
+  scan_mode at its pin and beside its far loads.
+
+Scratch build of the flow after these commits
+---------------------------------------------
+
+With the row, grid, port and scan_mode changes (commits 21c28a0 and
+88df9bf), taken to global route in a scratch folder: every scan port and
+scan_mode meets one buffer; the FF hold repair after the tree inserted
+1,686 cells (2,357 in top route 2); the global route ends with no overflow
+(21.28%), WNS -40.1 ps before its repair and -12.2 ps after (-47.3 and
+-20.2 in top route 2), and hold -7.2 ps at SS on the ``axi_rvalid``
+output, which the repair left (+3.8 ps in top route 2). The scan shift
+through a netlist written from that build's tree stage passes (eight
+chains of 2,909 to 2,916 flops). The sampler tap change (commit f401af8)
+was checked on the tree stage alone. None of it has been routed.

@@ -71,8 +71,10 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   the router clears.
 - Timing on the routed top: setup -14.9 ps at SS on the response ready
   inputs into the output stages' clock gates; hold -53.8 ps at FF on 163
-  endpoints (the sampler macros' data inputs, whose tap clocks them about
-  100 ps after their registers; `miss_ready` and `fill_valid` into their
+  endpoints (the sampler macros' data inputs: sampler 1's tap was hung on a
+  region tree that the trim then delayed, so it was clocked about 100 ps
+  after its registers; the flow now hangs the taps after the trims, not yet
+  routed; `miss_ready` and `fill_valid` into their
   first flops; the miss output queue), where the FF repair after the tree
   had left +9.7 ps on placement estimates; and -363 ps at SS in the shift
   mode on AXI inputs into registers that scan mode clocks from core_clk
@@ -80,8 +82,10 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   The SLVT stage (`make top_vt`) took the extracted setup from -134 ps to
   +4.7 ps with 3,023 swaps; `make top_eco`, the repair with a new route of
   the changed nets, has not run on the top.
-- Electrical: the `scan_mode` net is held by case analysis, so it is neither
-  buffered at its port nor repaired (758 ps slew), and the landing buffers'
+- Electrical: the `scan_mode` net is held by case analysis, so it was neither
+  buffered at its port nor repaired (758 ps slew; the flow now buffers it,
+  and keeps the scan ports' buffers through the tree session's stitch, not
+  yet routed), and the landing buffers'
   inputs from `u_bank2` are driven across `u_bank0` with up to 555 ps; 600
   pins are over the 320 ps limit at SS. The clock pins' slew at TT is 114.5
   ps against 60 on 339 of 8,560 pins.
