@@ -121,6 +121,17 @@ standard-cell area without macros and taps.
      - 6,491
      - `tillite_l1 second route <tillite_l1_route_2.rst>`_
 
+   * - 11
+     - tillite_l1
+     - scratch build to global route with the row, grid, scan port and scan_mode changes (repaired)
+     - -12.2
+     - -50
+     - -7.2 (SS)
+     - 0
+     - not routed
+     - not measured
+     - `tillite_l1 second route <tillite_l1_route_2.rst>`_, last section
+
 The cell counts at each synthesis and the choice of the response queue depth
 are in `cell counts <cell_counts.rst>`_.
 
