@@ -267,6 +267,9 @@ Own checks on this layout
 - ``scripts/scan_shift --top build/signoff_top/layout/final.v --bank
   build/signoff_bank/layout/final.v``: PASS. Eight chains of 2,909 to 2,916
   flops through the banks; chains 0 and 4 invert the pattern.
+- ``scripts/vt_share build/signoff_top/layout/final.v
+  build/signoff_bank/layout/final.v``: PASS, SLVT 12.7% of the top's
+  40,086 cells and 4.3% of the partition's 19,531.
 - ``scripts/flat_timing --top build/signoff_top --bank build/signoff_bank``:
   FAIL. Setup -178 ps at SS, hold -32 ps at SS and -50 ps at FF, setup
   +70 ps at FF; 515 drivers had no parasitics in either corner. The worst

@@ -43,7 +43,7 @@ whole sign-off run of `l1_bank`; "top route 2" is the top's second route
 | no control output unknown after reset (four-state) | 0 unknown in each of three reset sequences, RTL and both synthesized netlists | `scripts/reset_xcheck` | met |
 | partition utilization 53% | 53.1% at floorplan, 55.4% routed | bank run 4 | open: 2.3 points over after the tree, repair and ECO |
 | plain channels at most 12 um | 8.04 um and 8.00 um | top floorplan | met |
-| SLVT at most 35% of cells at each level | 4.2% bank; top 7.1% at placement, 12.7% after the SLVT stage | `scripts/vt_share` (bank, top placement), flow report (top route 2) | met |
+| SLVT at most 35% of cells at each level | 4.3% bank, 12.7% top (5,074 of 40,086 cells) on the final netlists | `scripts/vt_share`, bank run 4, top route 2 | met |
 | static IR drop at most 3% per rail (partition share 1.0%, top 2.0%) | partition 0.62% (VSS), 0.60% (VDD); top VDD 16.2% at one channel cell, VSS not analysed | bank run 4, top route 2 | partition met, top open |
 | 50 SRAM macros | 32 + 16 + 2 | RTL and both floorplans | met |
 | about 95,000 cells (20,000 a partition, 15,000 top) | 15,598 a partition and 28,210 top synthesized (90,602); 19,531 and 32,978 placed | flow synthesis, bank run 4, top placement 2 | recorded, not padded |
