@@ -808,6 +808,39 @@ foreach iterm $sampler_clock_pins {
 }
 hang_sinks $sinks
 
+# SCAN-MODE CLOCK
+# In scan mode the register block takes core_clk through the clock mux's B1
+# input. The builder balanced that input with a chain of delay buffers, and
+# the root delay and trims that the flow adds afterwards came on top: in top
+# route 2 the register block was clocked at 0.99 ns at SS in the shift mode
+# against a core mean of 0.58 ns, and every AXI input missed hold by up to
+# 363 ps. The input is hung again from the tree at the arrival that puts the
+# register block at the core mean, and the chain, left without loads, goes.
+set mux_b1 [$clock_mux findITerm B1]
+set mux_y [iterm_name [$clock_mux findITerm Y]]
+set mux_stage [expr {[clock_arrival $mux_y] - [clock_arrival [iterm_name [$clock_mux findITerm A1]]]}]
+set axi_tree [expr {[mean_arrival $axi_flops] - [clock_arrival $mux_y]}]
+set old_b1_net [$mux_b1 getNet]
+$clock_mux setDoNotTouch 0
+hang_sinks [list $mux_b1 [expr {[mean_arrival $core_flops] - $axi_tree - $mux_stage}]]
+$clock_mux setDoNotTouch 1
+set removed 0
+set net $old_b1_net
+while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+  set driver [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {^(delaybuf|clkbuf)} [$driver getName]] || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    break
+  }
+  set upstream [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+  set net $upstream
+}
+refresh_clock_timing
+puts [format "clock: mux input B1 hung again, %d idle buffers removed, B1 at %.1f ps at SS" $removed \
+  [clock_arrival [iterm_name $mux_b1]]]
+
 # RESULT
 set flop_mean [mean_arrival $core_flops]
 puts [format "clock: core flops %.1f ps, register block flops %.1f ps at SS" $flop_mean \
