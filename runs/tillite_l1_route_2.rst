@@ -343,7 +343,12 @@ Causes read from this run, and what the flow does about them
   the clock mux's B1 input, behind a chain of 16 BUFx12 delay buffers that
   the tree builder balanced there (``delaybuf_4`` to ``delaybuf_19``); they
   are clocked at 0.99 ns at SS against a mean of 0.58 ns, so every AXI input
-  misses hold by up to 363 ps. Not yet mended.
+  misses hold by up to 363 ps. Commit 98856f0 hangs B1 again from the
+  tree once the trims are in and removes the chain (13 buffers on a scratch
+  tree); timed in the shift mode with placement parasitics, the register
+  block is then clocked at 566 to 643 ps against a core mean of 616 ps, and
+  the worst AXI input hold reads -32.8 ps before hold repair against -377.3
+  ps on this layout with the same estimate.
 - The scan ports' buffers: the tree session's new stitch took the old
   chains apart and removed every buffer left without loads, the ports'
   buffers on scan_in and scan_out among them, so the chains met 8 ports

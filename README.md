@@ -78,7 +78,10 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   first flops; the miss output queue), where the FF repair after the tree
   had left +9.7 ps on placement estimates; and -363 ps at SS in the shift
   mode on AXI inputs into registers that scan mode clocks from core_clk
-  through the clock mux. The flow repairs hold in the functional mode only.
+  through the clock mux, behind delay buffers that the tree builder put on
+  the mux's scan-mode input (the flow now hangs that input on the tree at
+  the core mean instead, -33 ps before hold repair on a scratch tree, not
+  yet routed). The flow repairs hold in the functional mode only.
   The SLVT stage (`make top_vt`) took the extracted setup from -134 ps to
   +4.7 ps with 3,023 swaps; `make top_eco`, the repair with a new route of
   the changed nets, has not run on the top.
