@@ -100,12 +100,15 @@ set feed_point_step 2.0
 
 # CLOCK TREE
 # The builder's slew target is for SS. It is set so that the clock pins stay
-# under 60 ps at TT, where the clock slew is judged.
+# under 60 ps at TT, where the clock slew is judged. Leaves of up to 30 sinks
+# over 60 um, each on a BUFx8, left 339 clock pins over that at TT on the
+# routed top (114.5 ps, top route 2); with 15 sinks over 30 um, 4 pins are
+# over at global route (66.0 ps), for 845 clock buffers against 570.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_slew 80
-set cluster_diameter 60
-set cluster_size 30
+set cluster_diameter 30
+set cluster_size 15
 
 # A tap is a buffer beside its sink, fed from the nearby tree net whose
 # arrival plus the tap's own stage comes closest to the sink's target. A
