@@ -371,3 +371,21 @@ output, which the repair left (+3.8 ps in top route 2). The scan shift
 through a netlist written from that build's tree stage passes (eight
 chains of 2,909 to 2,916 flops). The sampler tap change (commit f401af8)
 was checked on the tree stage alone. None of it has been routed.
+
+Scratch builds of the tree and global route after the clock changes
+-------------------------------------------------------------------
+
+- Flow of commit 98856f0 (sampler taps after the trims, the mux's scan-mode
+  input hung again): the tree and its FF hold repair ran (1,637 hold
+  cells), but the repair after the global route stopped with GRT-0183
+  (heap underflow during 3D maze routing) on ``_04620_``, a scan link with
+  one functional load that no repair had touched. The same stop came with
+  the repair run with no incremental route open, so the fault lies in the
+  router's reroute of this layout, not in the incremental mode alone; it
+  is a known fault of this router version. No global route was saved.
+- With leaves of 15 sinks over 30 um (commit 37b4dfc): 1,806 FF hold cells
+  after the tree; the global route ends with no fault, WNS -33.4 ps before
+  its repair and -5.1 ps after, hold -6.3 ps at SS. Clock pins over 60 ps at
+  TT: 33 at the tree stage on placement parasitics (283 with the old
+  leaves, worst 105.2 ps against 120.6) and 4 at global route (66.0 ps),
+  for 845 clock buffers against 570. Not routed.

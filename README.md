@@ -91,7 +91,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   yet routed), and the landing buffers'
   inputs from `u_bank2` are driven across `u_bank0` with up to 555 ps; 600
   pins are over the 320 ps limit at SS. The clock pins' slew at TT is 114.5
-  ps against 60 on 339 of 8,560 pins.
+  ps against 60 on 339 of 8,560 pins, on leaves of up to 30 sinks; the flow
+  now builds leaves of 15 sinks over 30 um, which leaves 4 pins over at
+  global route on a scratch build (not yet routed).
 - IR: the top's VDD drop is 16.2% at one cell in the channel between the
   bank rows (average 2.8 mV); VSS was not analysed, because the generated
   feed point list (`make feed_points`) held a point past the end of an M9
