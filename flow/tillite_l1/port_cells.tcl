@@ -55,8 +55,10 @@ puts "place: $moved AXI output cells moved to their pins"
 # scan_mode is held by case analysis in every flow session, so the port
 # buffering skips it and the repair leaves its net alone. It runs from the
 # south pins' centre to the clock mux and a few gates at the east edge, over
-# 200 um, and read 758 ps of slew there (top route 2). It gets a buffer at
-# its pin and another beside its far loads.
+# 200 um, and read 758 ps of slew there (top route 2). It gets a buffer at its
+# pin, and its loads more than 60 um away get a chain of repeaters, one every
+# 50 um along the way: with a single buffer beside them, the 200 um wire
+# still read 601 ps at that buffer's input on global-route parasitics.
 set mode_port [$top_block findBTerm scan_mode]
 set mode_net [$mode_port getNet]
 set mode_box [$mode_port getBBox]
@@ -85,12 +87,24 @@ set mode_loads [[$mode_port getNet] getITerms]
 if {[llength $mode_loads] != 1} {
   error "scan_mode pin net has [llength $mode_loads] loads after its buffer"
 }
-set mode_buffer [[lindex $mode_loads 0] getInst]
-set mode_buffered [[$mode_buffer findITerm Y] getNet]
+set repeaters 0
 if {[llength $far_pins] > 0} {
   set count [llength $far_pins]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$mode_buffered getName]] -load_pins $far_pins \
-    -location [list [dbu_to_um [expr {$far_x / $count}]] [dbu_to_um [expr {$far_y / $count}]]] \
-    -buffer_name scan_mode_far_buffer -net_name scan_mode_far
+  set end_x [expr {$far_x / $count}]
+  set end_y [expr {$far_y / $count}]
+  set length [dbu_to_um [expr {abs($end_x - $mode_x) + abs($end_y - $mode_y)}]]
+  set stages [expr {max(1, int(ceil($length / 50.0)))}]
+  set net [[[lindex $mode_loads 0] getInst] findITerm Y]
+  set net [$net getNet]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set fraction [expr {double($stage) / $stages}]
+    set x [expr {$mode_x + $fraction * ($end_x - $mode_x)}]
+    set y [expr {$mode_y + $fraction * ($end_y - $mode_y)}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] -load_pins $far_pins \
+      -location [list [dbu_to_um $x] [dbu_to_um $y]] \
+      -buffer_name scan_mode_repeater -net_name scan_mode_far
+    set net [[sta::sta_to_db_pin [lindex $far_pins 0]] getNet]
+    incr repeaters
+  }
 }
-puts "place: scan_mode buffered at its pin, [llength $far_pins] loads behind a second buffer"
+puts "place: scan_mode buffered at its pin, [llength $far_pins] far loads behind $repeaters repeaters"
