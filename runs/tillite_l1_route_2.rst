@@ -356,7 +356,10 @@ Causes read from this run, and what the flow does about them
   session, so neither the port buffering nor the repair touched it; it runs
   210 um from the south pin to the clock mux at the east edge. Commit
   88df9bf keeps the ports' buffers through the stitch and buffers
-  scan_mode at its pin and beside its far loads.
+  scan_mode at its pin and beside its far loads; with only that, the wire
+  to the far buffer still read 601 ps at global route, and commit 67512d7
+  puts a repeater every 50 um on the way (five, each stage under 61 ps on
+  placement parasitics).
 
 Scratch build of the flow after these commits
 ---------------------------------------------
