@@ -132,6 +132,17 @@ standard-cell area without macros and taps.
      - not measured
      - `tillite_l1 second route <tillite_l1_route_2.rst>`_, last section
 
+   * - 12
+     - tillite_l1
+     - global route (repaired) with the flow of commit 67512d7: rows, grid, scan ports, scan_mode repeaters, sampler taps, scan-mode clock, 15-sink leaves
+     - -6.5
+     - -19
+     - -6.0 (SS)
+     - 0
+     - not routed
+     - not measured
+     - `tillite_l1 second route <tillite_l1_route_2.rst>`_, last section
+
 The cell counts at each synthesis and the choice of the response queue depth
 are in `cell counts <cell_counts.rst>`_.
 

@@ -392,3 +392,13 @@ Scratch builds of the tree and global route after the clock changes
   TT: 33 at the tree stage on placement parasitics (283 with the old
   leaves, worst 105.2 ps against 120.6) and 4 at global route (66.0 ps),
   for 845 clock buffers against 570. Not routed.
+- The committed flow of commit 67512d7 taken to global route in the
+  project's build folder: 1,806 FF hold cells after the tree; the global
+  route ends with no overflow (21.31%), WNS -33.2 ps before its repair and
+  -6.5 ps after (TNS -19.4 ps), hold -6.0 ps at SS; on global-route
+  parasitics 73 pins over the 320 ps slew limit at SS (worst 405 ps, on a
+  scan link; scan_mode no longer among them) and 3 clock pins over 60 ps at
+  TT (66.7 ps). The landing buffers' inputs from u_bank2 read under 60 ps
+  there, against 555 ps routed in top route 2, so the estimate of the nets
+  that cross a bank is far from the routed figure; not yet read further.
+  Not routed: the detailed route starts from this global route.

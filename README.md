@@ -53,6 +53,13 @@ whole sign-off run of `l1_bank`; "top route 2" is the top's second route
 
 ## Open items
 
+The flow after top route 2 mends several of its misses (rows and grid by the
+banks, feed points, scan port buffers, scan_mode repeaters, the sampler
+taps, the scan-mode clock and the clock leaves). Taken to global route with
+the flow of commit 67512d7 it ends with no overflow, WNS -6.5 ps after the
+repair, hold -6.0 ps at SS and 3 clock pins over the TT slew limit; it has
+not been routed in detail (runs/tillite_l1_route_2.rst, last sections).
+
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
 - The partition's utilization is 55.4% after routing against 53%. The outline was
