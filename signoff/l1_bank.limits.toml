@@ -23,3 +23,12 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Partition outline at the specification's 53% utilization, from the areas
+# measured at RTL freeze (standard cells, taps and the twelve memories:
+# about 14,640 um2 over a core about 1.5% smaller than the die). The window
+# spans about 52% to 54%.
+[[goal]]
+figure = "die_area_um2"
+min = 27500
+max = 28600
