@@ -79,6 +79,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/.pdn.sum
 	$(call run_stage,pdn,$(OPENROAD) flow/lib/pdn.tcl)
 
 $(BUILD)/.gplace.sum: $(BUILD)/2_floorplan.odb flow/lib/global_place.tcl flow/lib/scan.tcl \
+	flow/lib/spare_cells.tcl \
 	$(LIBRARY) $(SDC)
 $(BUILD)/3_1_gplace.odb: $(BUILD)/.gplace.sum
 	$(call run_stage,gplace,$(OPENROAD) flow/lib/global_place.tcl)

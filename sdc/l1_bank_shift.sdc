@@ -27,20 +27,29 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
 
 # PORT DRIVE AND LOAD
-# The top drives and loads every bank pin as it does its own ports. The clock
-# driver is left out while the block's timing views are written, because
+# The top's guarantee at each pin (sdc/l1_bank_budget.tcl). The clock driver
+# is left out while the block's timing views are written, because
 # write_timing_model would add its delay to every arc.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-if {![info exists ::timing_model_view] || !$::timing_model_view} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports core_clk]
+source [file join [file dirname [info script]] l1_bank_budget.tcl]
+foreach row $bank_budget {
+    lassign $row group time limit
+    if {$group eq "inputs"} {
+        lassign $limit cell transition
+        set_driving_cell -lib_cell $cell -pin Y -input_transition_rise $transition \
+            -input_transition_fall $transition [all_inputs -no_clocks]
+        if {![info exists ::timing_model_view] || !$::timing_model_view} {
+            set_driving_cell -lib_cell $cell -pin Y [get_ports core_clk]
+        }
+    } else {
+        set_load $limit [all_outputs]
+    }
 }
-set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
 # PARTITION PORTS
-set_input_delay {*}$core_outside -max 2000 [all_inputs -no_clocks]
+set_input_delay {*}$core_outside -max $bank_budget_shift_ps [all_inputs -no_clocks]
 set_input_delay {*}$core_outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$core_outside -max 2000 [all_outputs]
+set_output_delay {*}$core_outside -max $bank_budget_shift_ps [all_outputs]
 set_output_delay {*}$core_outside -min 0 [all_outputs]

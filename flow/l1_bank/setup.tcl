@@ -19,7 +19,10 @@ set tag_macro fakeram7_64x28
 set channel_width 14.0
 set macro_halo 2.0
 set channel_max_density 30
-set sized_cell_area 2440.0  ;# um2, first synthesis with scan flops and taps
+# The outline is sized for the cell area that the routed partition holds:
+# 3,052 um2 of cells and taps in the fourth whole run (55.4% on an outline
+# sized for the 2,440 um2 of the first synthesis), plus the spare cells.
+set sized_cell_area 3090.0  ;# um2
 set data_macro_regexp {^u_data(\d)\.u_(low|high)$}
 set tag_macro_regexp {^u_tag(\d)\.u_tag$}
 

@@ -8,6 +8,9 @@ global_placement -timing_driven -density $place_density
 
 # SCAN STITCH
 stitch_scan_chains
+
+source flow/lib/spare_cells.tcl
+place_spare_cells 1.3
 check_constraints
 
 report_design_area
