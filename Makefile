@@ -161,4 +161,5 @@ clean:
 
 include model/model.mk
 include flow/tillite_l1/top.mk
+include flow/handoff.mk
 include ci.mk
