@@ -38,8 +38,17 @@ module l1_response_crossbar (
     );
 
     // CROSSBAR MUX
+    // Each bank column is selected on its own and the two results are kept
+    // as nets, so that synthesis cannot merge the columns' terms into one
+    // gate. The column's select then sits under its column, and one 266-bit
+    // bus per port, not two, crosses the middle of the south strip.
+    (* keep *) logic [265:0] west_response;
+    (* keep *) logic [265:0] east_response;
+
+    assign west_response = granted_response[0] | granted_response[2];
+    assign east_response = granted_response[1] | granted_response[3];
     assign buffer_push[port] = |grant[port];
-    assign buffer_response[port] = granted_response[0] | granted_response[1] | granted_response[2] | granted_response[3];
+    assign buffer_response[port] = west_response | east_response;
 
     // OUTPUT BUFFER
     l1_skid_buffer #(
