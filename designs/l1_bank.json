@@ -25,6 +25,7 @@
       "rtl/lib/l1_sync.sv",
       "rtl/top/l1_round_robin.sv",
       "rtl/top/l1_skid_buffer.sv",
+      "rtl/top/l1_output_buffer.sv",
       "rtl/top/l1_serial_multiplier.sv",
       "rtl/top/l1_reset_sequencer.sv",
       "rtl/top/l1_request_port.sv",

@@ -976,9 +976,9 @@ Top ports
 ~~~~~~~~~
 
 The top's budgets are the specification's limits. Every port is registered near
-its pin, the AXI ready and valid outputs through the gate with the reset flag. The
-inside figure is what the period leaves after the outside delay and the setup
-uncertainty.
+its pin, the response and miss outputs through their buffer's read mux and the AXI
+ready and valid outputs through the gate with the reset flag. The inside figure is
+what the period leaves after the outside delay and the setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -1025,6 +1025,14 @@ The scan ports carry no data in functional mode and are held to a loose figure
 so that they stay constrained. ``axi_aclken`` has the tightest inside figure, so
 its flop must drive the pin directly. In the first top placement it misses by
 27 ps.
+
+The valid and ready inputs of the request, response, miss and fill ports reach
+only flops, never a clock-gate enable, because the gate's enable needs about 50 ps
+more setup than a flop at SS. The request and fill input buffers load each entry
+that can take the input whether or not the valid is high, and the valid sets only
+their occupancy flops. The response and miss output buffers write the slot at
+their write pointer on a push from the arbiter and present the slot at their read
+pointer, so the port's ready moves only the read pointer and the occupancy flops.
 
 Power grid and IR drop
 ----------------------

@@ -69,19 +69,18 @@ module l1_miss_interface (
   end
 
   // OUTPUT BUFFER
-  l1_skid_buffer #(
+  l1_output_buffer #(
     .Width (37)
   ) u_output (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .accept_enable (1'b1),
-    .in_valid      (output_push),
-    .in_data       (output_entry),
-    .in_ready      (output_ready),
-    .out_valid     (miss_valid),
-    .out_data      (output_head),
-    .out_ready     (miss_ready)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (output_push),
+    .in_data   (output_entry),
+    .in_ready  (output_ready),
+    .out_valid (miss_valid),
+    .out_data  (output_head),
+    .out_ready (miss_ready)
   );
 
   assign miss_line = output_head[36:4];

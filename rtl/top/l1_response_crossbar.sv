@@ -51,19 +51,18 @@ module l1_response_crossbar (
     assign buffer_response[port] = west_response | east_response;
 
     // OUTPUT BUFFER
-    l1_skid_buffer #(
+    l1_output_buffer #(
       .Width (266)
     ) u_output (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .scan_en       (scan_en),
-      .accept_enable (1'b1),
-      .in_valid      (buffer_push[port]),
-      .in_data       (buffer_response[port]),
-      .in_ready      (buffer_ready[port]),
-      .out_valid     (rsp_valid[port]),
-      .out_data      (rsp_response[port]),
-      .out_ready     (rsp_ready[port])
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .in_valid  (buffer_push[port]),
+      .in_data   (buffer_response[port]),
+      .in_ready  (buffer_ready[port]),
+      .out_valid (rsp_valid[port]),
+      .out_data  (rsp_response[port]),
+      .out_ready (rsp_ready[port])
     );
   end
 

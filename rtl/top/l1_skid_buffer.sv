@@ -7,13 +7,13 @@ module l1_skid_buffer #(
   input  logic             scan_en,
   input  logic             accept_enable,   // ready is held low while this is low
 
-  input  logic             in_valid,
+  input  logic             in_valid,        // may come straight from a port
   input  logic [Width-1:0] in_data,
   output logic             in_ready,
 
   output logic             out_valid,
   output logic [Width-1:0] out_data,
-  input  logic             out_ready
+  input  logic             out_ready        // from internal logic only
 );
 
   logic [Width-1:0] head_q;
@@ -47,14 +47,17 @@ module l1_skid_buffer #(
   end
 
   // ENTRIES
-  // Each entry loads through its own clock gate, so the data flops need no hold mux.
+  // Each entry loads through its own clock gate, so the data flops need no hold
+  // mux. An entry that could take the input loads it whether in_valid is high or
+  // not, and only the occupancy flops wait for in_valid, so that a valid from a
+  // port reaches no clock-gate enable.
   logic head_load;
   logic tail_load;
   logic head_clk;
   logic tail_clk;
 
-  assign head_load = (pop & tail_valid_q) | (push & (~head_valid_q | pop));
-  assign tail_load = push & head_valid_q & ~pop;
+  assign head_load = ~head_valid_q | pop;
+  assign tail_load = head_valid_q & ~tail_valid_q;
 
   l1_clock_gate u_head_gate (
     .clk       (clk),

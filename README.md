@@ -77,7 +77,8 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   That part of the strip holds more logic than its rows carry at the density
   the router clears.
 - Timing on the routed top: setup -14.9 ps at SS on the response ready
-  inputs into the output stages' clock gates; hold -53.8 ps at FF on 163
+  inputs into the output stages' clock gates, a path that the RTL after the
+  freeze no longer has; hold -53.8 ps at FF on 163
   endpoints (the sampler macros' data inputs: sampler 1's tap was hung on a
   region tree that the trim then delayed, so it was clocked about 100 ps
   after its registers; the flow now hangs the taps after the trims, not yet
@@ -127,8 +128,14 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 ## RTL freeze
 
 The RTL is frozen at commit ce40c78. Later RTL changes need a reason from a
-report, a review finding or a failing test, named in their commit. Measured
-areas at freeze:
+report, a review finding or a failing test, named in their commit. One such
+change follows top route 2's setup miss on the response ready inputs: no port
+input reaches a clock-gate enable any more. The response and miss output
+buffers (`l1_output_buffer`) are written and read by pointer, and the request
+and fill input buffers load a free entry without waiting for the valid. The
+synthesized top has 28,164 logic cells and 8,570 flops against 28,210 and
+8,560 at freeze. The change has not been placed or routed. Measured areas at
+freeze:
 
 | level | standard cells (um2) | taps (um2) | macros (um2) | utilization | source |
 |---|---|---|---|---|---|
