@@ -162,4 +162,5 @@ clean:
 include model/model.mk
 include flow/tillite_l1/top.mk
 include flow/handoff.mk
+include flow/latency.mk
 include ci.mk
