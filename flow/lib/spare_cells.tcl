@@ -10,6 +10,21 @@ set spare_masters {INVx2 BUFx4 NAND2x1 NOR2x1 AOI22x1 OAI22x1 XOR2xp5 AND2x2}
 set spare_tie TIELOx1
 set spare_vt L
 
+# global_connect passes over a dont_touch instance, so its supplies are
+# joined here, before it is marked.
+proc connect_supply {inst power ground} {
+  foreach iterm [$inst getITerms] {
+    switch [[$iterm getMTerm] getSigType] {
+      POWER {
+        $iterm connect $power
+      }
+      GROUND {
+        $iterm connect $ground
+      }
+    }
+  }
+}
+
 proc place_spare_cells {share_pct} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -38,6 +53,12 @@ proc place_spare_cells {share_pct} {
     set box [$blockage getBBox]
     lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+  # The legalizer keeps every cell that is no member out of a region.
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   set core [$block getCoreArea]
   set step [um 2.0]
   set candidates {}
@@ -64,6 +85,8 @@ proc place_spare_cells {share_pct} {
   # Every k-th free site, so that the groups spread evenly over the rows.
   set stride [expr {double([llength $candidates]) / $groups}]
   set tie_master [$db findMaster ${::spare_tie}_ASAP7_75t_$::spare_vt]
+  set power [$block findNet VDD]
+  set ground [$block findNet VSS]
   for {set group 0} {$group < $groups} {incr group} {
     lassign [lindex $candidates [expr {int(($group + 0.5) * $stride)}]] x y
     set prefix spare_$group
@@ -72,6 +95,7 @@ proc place_spare_cells {share_pct} {
     $tie setPlacementStatus PLACED
     set tie_net [odb::dbNet_create $block ${prefix}_lo]
     [$tie findITerm L] connect $tie_net
+    connect_supply $tie $power $ground
     $tie setDoNotTouch 1
     set offset [um 1.0]
     set index 0
@@ -89,6 +113,7 @@ proc place_spare_cells {share_pct} {
           $iterm connect $tie_net
         }
       }
+      connect_supply $inst $power $ground
       $inst setDoNotTouch 1
       incr index
     }

@@ -37,9 +37,13 @@ foreach saved $blockages {
 
 # PORT CELLS
 source flow/$block/port_cells.tcl
+source flow/$block/bank_pin_cells.tcl
 
 # SCAN STITCH
 stitch_top_chains [lmap index {0 1 2 3} {bank_of $index}]
+
+source flow/lib/spare_cells.tcl
+place_spare_cells 1.3
 check_constraints
 
 report_design_area

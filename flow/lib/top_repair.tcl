@@ -3,6 +3,13 @@ set corner $::env(REPAIR_CORNER)
 read_corner_libraries [list $corner]
 read_db $build_dir/$::env(REPAIR_SOURCE).odb
 set ::clock_tree_built 1
+
+# MODE
+# A shift-mode session reads that mode's SDC, in which scan_mode makes the
+# clock mux give core_clk to the register block.
+if {[info exists ::env(REPAIR_SDC)]} {
+  set ::env(FLOW_SDC) $::env(REPAIR_SDC)
+}
 read_constraints
 set_dont_use_cells
 estimate_parasitics -placement

@@ -15,6 +15,7 @@ proc restitch_top_chains_by_leaf {blocks} {
   # ports, leave their nets. A buffer that repair had put on a scan link is
   # left without loads and goes, with its net. The ports' own buffers stay:
   # an output port keeps its buffer, whose input leaves the chain instead.
+  # The spare buffers drive nothing by design and stay too.
   foreach inst [instances_by_master {^SDFH}] {
     [$inst findITerm SI] disconnect
   }
@@ -52,7 +53,7 @@ proc restitch_top_chains_by_leaf {blocks} {
   for {set pass 0} {$pass < 16} {incr pass} {
     set idle {}
     foreach inst [$top_block getInsts] {
-      if {![regexp {^BUF} [[$inst getMaster] getName]] || $inst in $port_buffers} {
+      if {![regexp {^BUF} [[$inst getMaster] getName]] || $inst in $port_buffers || [$inst isDoNotTouch]} {
         continue
       }
       set output [[$inst findITerm Y] getNet]

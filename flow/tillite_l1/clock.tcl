@@ -369,7 +369,16 @@ set pin_rows_height_um 8.0
 set north_limit [[[bank_of 2] getBBox] yMax]
 set east_limit [[[bank_of 1] getBBox] xMax]
 set south_limit [[[bank_of 1] getBBox] yMin]
+# The divider and the clock mux join the south strip's tree wherever they
+# stand: the builder follows a region's tree through the mux into the
+# register block's clock, which must be built once, in the tree session.
+# The banks and sampler macros are hung on the tree by their own taps, so
+# they join no region's tree either: on one with the upper banks, the
+# channel's 139 registers were clocked at 2.8 ns (a trial of this floorplan).
 proc region_of {inst} {
+  if {[[$inst getMaster] isBlock] || [regexp {^(divided_clk_reg|u_clock_mux\.)} [plain_name $inst]]} {
+    return south
+  }
   lassign [$inst getLocation] x y
   if {$y > $::north_limit} {
     return north
@@ -674,7 +683,10 @@ foreach iterm $bank_clock_pins lag $bank_lags {
     - $south_mean)}]
 }
 foreach region $regions {
-  set lateness [expr {max($lateness, [mean_arrival [dict get $region_flops $region]] - $south_mean)}]
+  set region_mean [mean_arrival [dict get $region_flops $region]]
+  puts [format "clock: %s region, %d flops at %.1f ps, south flops at %.1f ps" $region \
+    [llength [dict get $region_flops $region]] $region_mean $south_mean]
+  set lateness [expr {max($lateness, $region_mean - $south_mean)}]
 }
 set root_stage_ps 26.0
 set root_stages [expr {int(ceil($lateness / $root_stage_ps))}]

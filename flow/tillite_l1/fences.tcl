@@ -7,7 +7,6 @@ set core [$top_block getCoreArea]
 set strip_bottom [dbu_to_um [$core yMin]]
 set strip_top [expr {[dbu_to_um [[[bank_of 0] getBBox] yMin]] - $macro_halo}]
 set strip_top [expr {$strip_bottom + floor(($strip_top - $strip_bottom) / $row_height) * $row_height}]
-set sampler_west [expr {[dbu_to_um [[[sampler_macro_of 0] getBBox] xMin]] - $macro_halo}]
 
 proc add_region {name box patterns} {
   set block [ord::get_db_block]
@@ -79,15 +78,14 @@ proc add_region {name box patterns} {
 
 # LANDING BUFFERS
 # Under the bank's column, with the lower row's banks against their halo and
-# the upper row's banks below them. The sampler macros and the clearance for
-# their pins cut the east column's regions short.
+# the upper row's banks below them.
 set lower_band [list [expr {$strip_top - $landing_region_height}] $strip_top]
 set upper_band [list [expr {$strip_top - 2 * $landing_region_height}] \
   [expr {$strip_top - $landing_region_height}]]
 foreach index {0 1 2 3} {
   set box [[bank_of $index] getBBox]
   set x_min [expr {[dbu_to_um [$box xMin]] + $macro_halo}]
-  set x_max [expr {min([dbu_to_um [$box xMax]] - $macro_halo, $sampler_west - $sampler_pin_clearance)}]
+  set x_max [expr {[dbu_to_um [$box xMax]] - $macro_halo}]
   set band $upper_band
   if {$index < 2} {
     set band $lower_band
@@ -97,32 +95,51 @@ foreach index {0 1 2 3} {
 }
 
 # PORT BUFFERS
-# Port p's request buffer and output buffer sit at the south edge in quarter
-# p. The sampler macros cover most of quarter 3, and their pins face west
-# into the strip, so ports 2 and 3 share what lies between the middle of the
-# die and a clearance west of the macros' halo.
-set die_width [dbu_to_um [[$top_block getDieArea] dx]]
-set quarter [expr {$die_width / 4}]
-set shared_end [expr {$sampler_west - $sampler_pin_clearance}]
-set shared_middle [expr {(2 * $quarter + $shared_end) / 2}]
-set spans [list [list $strip_bottom $quarter] [list $quarter [expr {2 * $quarter}]] \
-  [list [expr {2 * $quarter}] $shared_middle] [list $shared_middle $shared_end]]
+# Port p's request buffer and output buffer sit at the south edge under its
+# pins, in quarter p of the span of the two bank columns.
+set span_west [dbu_to_um [[[bank_of 0] getBBox] xMin]]
+set span_east [dbu_to_um [[[bank_of 1] getBBox] xMax]]
+set quarter [expr {($span_east - $span_west) / 4}]
 set port_top [expr {$strip_bottom + $port_region_height}]
 foreach port {0 1 2 3} {
-  lassign [lindex $spans $port] x_min x_max
+  set x_min [expr {$span_west + $port * $quarter}]
+  set x_max [expr {$x_min + $quarter}]
   add_region port_$port [list $x_min $strip_bottom $x_max $port_top] [list \
     "g_request_port\\\[$port\\\].*" "u_response_crossbar.g_port\\\[$port\\\].u_output.*" \
     "req${port}_*_reg" "rsp${port}_*_reg"]
 }
 
-# SAMPLER 1
-# The unit behind the east macro sits in the east end of the strip, which its
-# macro's pins face, clear of the column at the edge where the AXI port cells
-# stand. Placed by wirelength alone, part of it went west, and its macro nets
-# then crossed both macros on M6, the only horizontal layer over them. A
-# strip of rows beside the macros stays free, because the legalizer takes
-# the buffers that repair puts over the macros there.
-set sampler_east [expr {[dbu_to_um [[[sampler_macro_of 1] getBBox] xMax]] + $macro_halo}]
-add_region sampler_1 [list [expr {$sampler_east + $sampler_pin_clearance / 2}] $strip_bottom \
-  [expr {[dbu_to_um [$core xMax]] - $axi_cell_column}] $strip_top] \
-  [list "g_sampler\\\[1\\\].*"]
+# EAST COLUMN
+# The sampler units, histogram, search and register block stand between the
+# sampler macros' pins and the AXI pins, above the south strip, so that none
+# of them sits in the crossbar's span.
+set sampler_east [expr {[dbu_to_um [[[sampler_macro_of 0] getBBox] xMax]] + $macro_halo}]
+set column_bottom [expr {[dbu_to_um [[[bank_of 1] getBBox] yMin]]}]
+set column_top [expr {[dbu_to_um [[[bank_of 3] getBBox] yMax]]}]
+add_region east_column [list [expr {$sampler_east + $sampler_pin_clearance / 2}] $column_bottom \
+  [expr {[dbu_to_um [$core xMax]] - $axi_cell_column}] $column_top] \
+  [list "g_sampler*" "u_histogram.*" "u_search.*" "u_axi.*" "u_status.*" "snapshot_*" \
+    "axi_*" "register_read_*" "cfg_*" "ctrl_*" "searched_distance*" "inject_request*"]
+
+# NORTH STRIP
+# The miss interface stands in a few rows under its pins. Placed by
+# wirelength alone, its slots went into the channel between the bank rows,
+# midway between its four banks, and that channel's clock tree then reached
+# them at 2.8 ns (a trial of this floorplan).
+set miss_west ""
+set miss_east ""
+foreach bterm [$top_block getBTerms] {
+  if {![string match miss_* [$bterm getName]]} {
+    continue
+  }
+  set x [dbu_to_um [[$bterm getBBox] xMin]]
+  if {$miss_west eq "" || $x < $miss_west} {
+    set miss_west $x
+  }
+  if {$miss_east eq "" || $x > $miss_east} {
+    set miss_east $x
+  }
+}
+set north_top [dbu_to_um [$core yMax]]
+add_region north_miss [list [expr {$miss_west - 10.0}] [expr {$north_top - $miss_region_height}] \
+  [expr {$miss_east + 10.0}] $north_top] [list "u_miss.*"]

@@ -41,8 +41,7 @@ set core_top [dbu_to_um [$core yMax]]
 # offset plus whole pitches.
 lassign [track_grid M5 x] m5_origin m5_step
 lassign [track_grid M6 y] m6_origin m6_step
-set side_margin [expr {($die_width - 2 * $bank_width - $bank_channel_width) / 2}]
-set west_x [grid_up $side_margin 0 $m5_step]
+set west_x [grid_up $west_margin 0 $m5_step]
 set east_edge [grid_up [expr {$west_x + 2 * $bank_width + $bank_channel_width}] \
   [expr {2 * $m5_origin}] $m5_step]
 set east_x [expr {$east_edge - $bank_width}]
@@ -54,6 +53,11 @@ place_macro_at [bank_of 1] $east_x $lower_row_y MY
 place_macro_at [bank_of 2] $west_x $upper_row_y R0
 place_macro_at [bank_of 3] $east_x $upper_row_y MY
 
+set east_column [expr {$die_width - $east_edge}]
+set east_column_need [expr {2 * $macro_halo + $sampler_width + $sampler_pin_clearance + $east_logic_width}]
+if {$east_column < $east_column_need} {
+  error [format "east column %.1f um is narrower than the %.1f um it needs" $east_column $east_column_need]
+}
 set vertical_channel [expr {$east_x - $west_x - $bank_width}]
 set horizontal_channel [expr {$upper_row_y - $lower_row_y - $bank_height}]
 puts [format "floorplan: die %.3f x %.3f um, channels %.3f and %.3f um" \
@@ -102,17 +106,15 @@ if {$off_track > 0} {
 puts "floorplan: [llength $reserved_gaps] reserved M6 tracks a bank, all on track"
 
 # SAMPLER MACROS
-# Back to back at the east end of the south strip, pins facing out: macro 0
-# (banks 0 and 1) faces west into the strip, macro 1 (banks 2 and 3) faces
-# east toward the histogram, search and registers. The search for a legal
-# row starts 2.16 um (eight rows, one step of rows and M4 tracks together)
-# above the halo, so that it ends above the halo.
-set pair_east [expr {$die_width - $register_zone_width}]
-set sampler_one_x [legal_macro_x [expr {$pair_east - $sampler_width}]]
-set sampler_zero_x [legal_macro_x [expr {$sampler_one_x - 2 * $macro_halo - $sampler_width}]]
-set sampler_y [legal_macro_y [expr {$core_bottom + $macro_halo + 2.16}] $sampler_macro]
-place_macro_at [sampler_macro_of 0] $sampler_zero_x $sampler_y R0
-place_macro_at [sampler_macro_of 1] $sampler_one_x $sampler_y MY
+# In the east column beside the banks, out of the crossbar's span, pins
+# facing east toward the sampler units, histogram, search and registers at
+# the east edge. Macro 0 (banks 0 and 1) stands above the south strip and
+# macro 1 (banks 2 and 3) above the channel, next to its banks' sample pins.
+set sampler_x [legal_macro_x [expr {$east_edge + 2 * $macro_halo}]]
+set sampler_zero_y [legal_macro_y [expr {$lower_row_y + 2.16}] $sampler_macro]
+set sampler_one_y [legal_macro_y [expr {$upper_row_y + 2.16}] $sampler_macro]
+place_macro_at [sampler_macro_of 0] $sampler_x $sampler_zero_y MY
+place_macro_at [sampler_macro_of 1] $sampler_x $sampler_one_y MY
 
 # ROWS BY THE MACROS
 # The rows stop a row further from a macro's top and bottom than its halo.
@@ -138,18 +140,19 @@ foreach index {0 1 2 3} {
 # the fill control and miss port. Pins keep clear of the M5 straps.
 set straps [strap_centres $m5_strap_offset $m5_strap_width $m5_strap_spacing $m5_strap_pitch]
 set keep_out 0.140
-set quarter [expr {$die_width / 4}]
+set bank_span [expr {$east_edge - $west_x}]
+set quarter [expr {$bank_span / 4}]
 set centre_ports [concat [port_bits scan_in*] [port_bits scan_mode] [port_bits scan_en] \
   rst_core_n $clock_port rst_axi_n [port_bits scan_out*]]
 set centre_half [expr {[llength $centre_ports] * $pin_pitch_tracks * $m5_step}]
-set die_middle [expr {$die_width / 2}]
+set die_middle [expr {$west_x + $bank_span / 2}]
 foreach port {0 1 2 3} {
   set ports [concat [port_bits req${port}_valid] [port_bits req${port}_addr*] \
     [port_bits req${port}_id*] [port_bits req${port}_op*] [port_bits req${port}_ready] \
     [port_bits rsp${port}_valid] [port_bits rsp${port}_id*] [port_bits rsp${port}_status*] \
     [port_bits rsp${port}_ready] [port_bits rsp${port}_data*]]
-  set start [expr {$port * $quarter + 1.0}]
-  set end [expr {($port + 1) * $quarter - 1.0}]
+  set start [expr {$west_x + $port * $quarter + 1.0}]
+  set end [expr {$west_x + ($port + 1) * $quarter - 1.0}]
   if {$port == 1} {
     set end [expr {$die_middle - $centre_half - 1.0}]
   } elseif {$port == 2} {
@@ -164,18 +167,19 @@ set fill_data [port_bits fill_data*]
 set north_ports [concat [lrange $fill_data 0 127] [port_bits fill_valid] [port_bits fill_id*] \
   [port_bits fill_ready] [port_bits miss_valid] [port_bits miss_line*] [port_bits miss_id*] \
   [port_bits miss_ready] [lrange $fill_data 128 255]]
-place_pin_row $north_ports top $quarter [expr {3 * $quarter}] \
+place_pin_row $north_ports top [expr {$west_x + $quarter}] [expr {$west_x + 3 * $quarter}] \
   $north_pin_layer $pin_pitch_tracks $straps $keep_out
 
-# East edge, on M6 tracks across the south strip below the bank halo.
+# East edge, on M6 tracks between the two sampler macros, beside the
+# register block.
 set axi_ports [concat [port_bits axi_aclken] [port_bits axi_aw*] [port_bits axi_w*] \
   [port_bits axi_b*] [port_bits axi_ar*] [port_bits axi_r*]]
-set axi_bottom [grid_up [expr {$core_bottom + 1.0}] $m6_origin $m6_step]
-set axi_top [expr {$lower_row_y - $macro_halo - 1.0}]
+set axi_bottom [grid_up [expr {$sampler_zero_y + $sampler_height + 2 * $macro_halo}] $m6_origin $m6_step]
+set axi_top [expr {$sampler_one_y - 2 * $macro_halo}]
 set axi_slots [expr {int(($axi_top - $axi_bottom) / $m6_step)}]
 set axi_count [llength $axi_ports]
 if {$axi_slots < $axi_count * $pin_pitch_tracks} {
-  error "$axi_count AXI pins do not fit on the east edge of the south strip"
+  error "$axi_count AXI pins do not fit on the east edge between the sampler macros"
 }
 set pin_depth 0.192
 set east_layer_width [dbu_to_um [[[ord::get_db_tech] findLayer $east_pin_layer] getWidth]]

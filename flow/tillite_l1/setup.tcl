@@ -60,12 +60,24 @@ set sampler_macro fakeram7_64x256
 set bank_regexp {^u_bank(\d)$}
 set sampler_regexp {^g_sampler\[(\d)\]\.u_sampler\.u_ram\.u_ram$}
 set aspect_ratio 1.2
-set south_strip_height 54.0
 set north_strip_height 16.0
-set bank_channel_width 8.0
-set register_zone_width 24.0
+set bank_channel_width 11.5
+set west_margin 6.0
 set core_margin 0.540
 set macro_halo 2.0
+
+# The south strip's height follows from the horizontal wires through its
+# middle. Each port on one half takes a response (266 bits after the column
+# select) from the other half's column, and each port's request (50 bits)
+# reaches the other column. M4 and M6 give 36 horizontal tracks per um, of
+# which half are taken as free for through wires after power, pin access and
+# the strip's own logic. The 54 um strip of top route 2 had 970 such tracks
+# for about 2,100 wires and did not route within a session.
+set response_bits 266
+set request_bits 50
+set middle_cut_wires [expr {4 * $response_bits + 4 * $request_bits}]
+set through_tracks_per_um 18.0
+set south_strip_height [expr {ceil($middle_cut_wires / $through_tracks_per_um)}]
 
 # PINS
 set south_pin_layer M5
@@ -141,9 +153,19 @@ set place_density 0.60
 set port_cell_inset 2.0
 set landing_region_height 8.1  ;# 30 rows
 set port_region_height 13.5    ;# 50 rows
+set miss_region_height 5.4     ;# 20 rows
 set sampler_pin_clearance 6.0
 set axi_cell_column 6.0
-set region_cone_levels 3
+set east_logic_width 26.0  ;# sampler units, histogram, search and registers
+# The port regions hold only their registers. With three levels of their
+# input gates, 100 OA222 cells of the response multiplexer were stacked at
+# port_0's edge, where the router left 127 of its 144 markers (top route 2).
+set region_cone_levels 0
+
+# BANK PIN CELLS
+set bank_input_buffer BUFx4_ASAP7_75t_R
+set bank_output_buffer BUFx6f_ASAP7_75t_R
+set channel_repeater BUFx6f_ASAP7_75t_R
 
 proc bank_of {index} {
   return [macro_by_name $::bank_macro $::bank_regexp [list $index]]

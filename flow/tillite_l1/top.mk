@@ -107,7 +107,8 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/.pdn.sum
 	$(call top_stage,$(TOP_LOGS),pdn,$(TOP_ENV) $(TOP_OPENROAD) flow/lib/top_pdn.tcl)
 
 $(TOP_BUILD)/.gplace.sum: $(TOP_BUILD)/2_floorplan.odb flow/lib/top_global_place.tcl flow/lib/scan.tcl \
-	flow/lib/top_scan.tcl flow/$(TOP)/fences.tcl flow/$(TOP)/port_cells.tcl \
+	flow/lib/top_scan.tcl flow/$(TOP)/fences.tcl flow/$(TOP)/port_cells.tcl flow/$(TOP)/bank_pin_cells.tcl \
+	flow/lib/spare_cells.tcl \
 	$(TOP_LIBRARY) $(TOP_CONSTRAINTS)
 $(TOP_BUILD)/3_1_gplace.odb: $(TOP_BUILD)/.gplace.sum
 	$(call top_stage,$(TOP_LOGS),gplace,$(TOP_ENV) $(TOP_OPENROAD) flow/lib/top_global_place.tcl)
@@ -142,10 +143,25 @@ $(TOP_BUILD)/4_2_hold.odb: $(TOP_BUILD)/.cts_hold.sum
 	$(call top_stage,$(TOP_LOGS),cts_hold,$(TOP_ENV) REPAIR_CORNER=fast REPAIR_SOURCE=4_1_cts \
 	  REPAIR_TARGET=4_2_hold $(TOP_OPENROAD) flow/lib/top_repair.tcl)
 
-$(TOP_BUILD)/.cts.sum: $(TOP_BUILD)/4_2_hold.odb flow/lib/top_repair.tcl $(TOP_LIBRARY) \
+# The shift mode is repaired for hold at FF and SS too, each in a session of
+# its own, before the last functional session at SS.
+SHIFT_SDC := sdc/$(TOP)_shift.sdc
+$(TOP_BUILD)/.shift_fast.sum: $(TOP_BUILD)/4_2_hold.odb flow/lib/top_repair.tcl $(TOP_CORNERS) \
+	$(TOP_CONSTRAINTS) $(SHIFT_SDC)
+$(TOP_BUILD)/4_3_shift.odb: $(TOP_BUILD)/.shift_fast.sum
+	$(call top_stage,$(TOP_LOGS),shift_fast,$(TOP_ENV) REPAIR_CORNER=fast REPAIR_SDC=$(SHIFT_SDC) \
+	  REPAIR_SOURCE=4_2_hold REPAIR_TARGET=4_3_shift $(TOP_OPENROAD) flow/lib/top_repair.tcl)
+
+$(TOP_BUILD)/.shift_slow.sum: $(TOP_BUILD)/4_3_shift.odb flow/lib/top_repair.tcl $(TOP_LIBRARY) \
+	$(TOP_CONSTRAINTS) $(SHIFT_SDC)
+$(TOP_BUILD)/4_4_shift.odb: $(TOP_BUILD)/.shift_slow.sum
+	$(call top_stage,$(TOP_LOGS),shift_slow,$(TOP_ENV) REPAIR_CORNER=slow REPAIR_SDC=$(SHIFT_SDC) \
+	  REPAIR_SOURCE=4_3_shift REPAIR_TARGET=4_4_shift $(TOP_OPENROAD) flow/lib/top_repair.tcl)
+
+$(TOP_BUILD)/.cts.sum: $(TOP_BUILD)/4_4_shift.odb flow/lib/top_repair.tcl $(TOP_LIBRARY) \
 	$(TOP_CONSTRAINTS)
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/.cts.sum
-	$(call top_stage,$(TOP_LOGS),cts,$(TOP_ENV) REPAIR_CORNER=slow REPAIR_SOURCE=4_2_hold \
+	$(call top_stage,$(TOP_LOGS),cts,$(TOP_ENV) REPAIR_CORNER=slow REPAIR_SOURCE=4_4_shift \
 	  REPAIR_TARGET=4_cts $(TOP_OPENROAD) flow/lib/top_repair.tcl)
 
 $(TOP_BUILD)/.groute.sum: $(TOP_BUILD)/4_cts.odb flow/lib/top_global_route.tcl flow/$(TOP)/route.tcl \
