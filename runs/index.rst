@@ -143,6 +143,17 @@ standard-cell area without macros and taps.
      - not measured
      - `tillite_l1 second route <tillite_l1_route_2.rst>`_, last section
 
+   * - 13
+     - l1_bank
+     - sign-off (routed), outline for 53% routed, budget file, spare cells
+     - +18.4
+     - 0
+     - +7.7
+     - 0
+     - 0 router markers, deck pass
+     - 2,968
+     - `l1_bank fifth sign-off run <l1_bank_signoff_5.rst>`_
+
 The cell counts at each synthesis and the choice of the response queue depth
 are in `cell counts <cell_counts.rst>`_.
 

@@ -6,15 +6,15 @@ l1_bank,bench_hit_latency_bank1,6
 l1_bank,bench_hit_latency_bank2,6
 l1_bank,bench_hit_latency_bank3,6
 l1_bank,bench_hit_latency_max,6
-l1_bank,cell_area_um2,2942.38
-l1_bank,core_area_um2,26416.8
-l1_bank,die_area_um2,26824.5
+l1_bank,cell_area_um2,2967.92
+l1_bank,core_area_um2,27650.2
+l1_bank,die_area_um2,28062.1
 l1_bank,excepted_endpoints,0
 l1_bank,exceptions,2
-l1_bank,hold_slack_ns,0.006474
+l1_bank,hold_slack_ns,0.007683
 l1_bank,period_ns,1
-l1_bank,power_mw,111.623
-l1_bank,setup_slack_ns,0.006912
+l1_bank,power_mw,111.665
+l1_bank,setup_slack_ns,0.018392
 l1_bank,synth_cells,15598
 l1_bank,timed_endpoints,18046
-l1_bank,wire_length_um,230416
+l1_bank,wire_length_um,222997
