@@ -23,6 +23,8 @@ LIBRARY   := $(SETUP) flow/lib/util.tcl
 FLOORPLAN := flow/lib/floorplan_util.tcl flow/lib/scan.tcl
 
 .DELETE_ON_ERROR:
+
+.PHONY: signoff
 .PHONY: all ci_flow synth floorplan pdn gplace resize place report cts groute route fill gds \
 	eco reports signoff_bank check_floorplan test_check_floorplan early clean FORCE
 
@@ -139,6 +141,24 @@ $(BUILD)/reports/%.txt: $(BUILD)/.report_%.sum
 # SIGN-OFF
 signoff_bank: $(BUILD)/final.odb $(BUILD)/final.gds
 	nice signoff run -j $(THREADS) signoff/$(BLOCK).toml --out build/signoff_bank
+
+# Both levels from the checkout to GDS, their whole sign-off runs, and the
+# project's own checks on the final layouts. The partition's run comes first,
+# because the top's levels check reads its report. The own checks all run
+# before the target fails, so that one miss does not hide the others.
+SIGNOFF_BANK_OUT := build/signoff_bank
+SIGNOFF_TOP_OUT  := build/signoff_top
+signoff:
+	$(MAKE) gds reports signoff_bank
+	$(MAKE) top_all top_signoff
+	@failed=0; \
+	scripts/scan_shift --top $(SIGNOFF_TOP_OUT)/layout/final.v \
+	  --bank $(SIGNOFF_BANK_OUT)/layout/final.v || failed=1; \
+	scripts/scan_shift --partition build/l1_bank/final.odb || failed=1; \
+	scripts/flat_timing --top $(SIGNOFF_TOP_OUT) --bank $(SIGNOFF_BANK_OUT) || failed=1; \
+	scripts/vt_share build/l1_bank/final.odb build/tillite_l1/final.odb || failed=1; \
+	$(MAKE) latency_table LATENCY_RTL_LOG=$(SIGNOFF_TOP_OUT)/bench/run.test=latency.log || failed=1; \
+	exit $$failed
 
 check_floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl

@@ -140,3 +140,88 @@ test or run that covers it. The result column gives the outcome of the named tes
        access.
      - pipeline model invariant and mutant ``model_pipeline_replay_ages``; bench ``test=directed`` protocol cases
      - model catches the mutant; run passes
+
+Review of the first full pass
+-----------------------------
+
+The first routed top (top route 2) and the partition's fourth whole run were
+read against the requirements in the same way. The findings and their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - C1
+     - serious
+     - The 54 um south strip held the landing buffers, both crossbars, the
+       output stages, the sampler macros, the search and the registers. About
+       2,100 response wires crossed its middle against about 970 free tracks,
+       and 100 OA222 cells of the response multiplexer were stacked at the edge
+       of the region ``port_0``. Top route 2 was held to twelve passes and left
+       144 markers, 127 of them over that stack.
+     - The strip's height is derived from the wires through its middle (four
+       266-bit responses and four 50-bit requests at 18 free tracks per um,
+       71 um). The crossbar selects each bank column on its own, as kept nets,
+       so one bus per port crosses the middle. The sampler macros, the search
+       and the register block stand in an east column beside the banks, with
+       the AXI pins. The port pins and regions follow the banks' span, and the
+       port regions hold only their registers.
+     - global-route congestion map and overflow; detailed route to 0 markers
+     - see below
+   * - C2
+     - serious
+     - The partition was closed with a BUFx4 on each input and 10 fF on each
+       output, while the top's nets over a bank arrived unbuffered with 555 to
+       681 ps of slew. Flat timing read -178 ps at SS with both levels passing
+       on their own.
+     - One budget file (``sdc/l1_bank_budget.tcl``) sets the partition's drive,
+       load and times. The top puts a buffer beside every partition pin and a
+       repeater in the channel on every net that runs over both bank rows.
+     - ``scripts/flat_timing`` at SS setup and FF hold with every driver annotated
+     - see below
+   * - C3
+     - serious
+     - 53.1% at floorplan became 55.4% routed after scan swap, tree, repair and
+       ECO cells.
+     - The outline is sized for the routed cell area of the fourth run plus the
+       spare cells, 191.472 x 146.560 um.
+     - die-area goal in the whole partition run; utilization on the routed partition
+     - see below
+   * - C4
+     - serious
+     - ``rspP_ready`` reached the output stages' clock-gate enables through
+       logic and missed setup by 14.9 ps at SS.
+     - The output stages write at a pointer on the arbiter's push and read
+       through a mux at a pointer, so no port input reaches a gate enable.
+     - bench (latency, workload, stall tests); setup on those endpoints
+     - bench passes, 6 cycles to every bank, 128 B per cycle
+   * - C5
+     - serious
+     - Hold was repaired in the functional mode only: -53.8 ps at FF and -363 ps
+       in the shift mode.
+     - The scan-mode clock input and the sampler taps are hung on the tree at
+       their targets, and hold is repaired in the shift mode at FF and SS in
+       stages of their own before the last functional session at SS.
+     - sign-off slack in both modes at every corner
+     - see below
+   * - C6
+     - serious
+     - The top's detailed route was ended by a pass limit.
+     - The limit is removed.
+     - the route log ending at 0 markers, its time recorded
+     - see below
+   * - C7
+     - serious
+     - VDD read 16.2% at one channel cell and VSS was not analysed.
+     - Rows are cut a row further from the macros, the M5 to M8 stacks are kept
+       to six rows and the feed points to their straps; each bank draws its own
+       run's power at its pins.
+     - top ``ir`` check on both rails; the 3% per rail target with the
+       partition's share
+     - see below

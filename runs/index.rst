@@ -154,6 +154,17 @@ standard-cell area without macros and taps.
      - 2,968
      - `l1_bank fifth sign-off run <l1_bank_signoff_5.rst>`_
 
+   * - 14
+     - tillite_l1
+     - global route (repaired) on the new floorplan: 71 um south strip, east column, pin buffers, shift-mode hold repair
+     - 0.0 (flow); -99.4 (stage report, one path)
+     - 0
+     - -26.0
+     - 0
+     - in detailed route
+     - 7,548
+     - `tillite_l1 third route <tillite_l1_route_3.rst>`_
+
 The cell counts at each synthesis and the choice of the response queue depth
 are in `cell counts <cell_counts.rst>`_.
 

@@ -374,7 +374,8 @@ dict set figures cycle5_worst_length_um [format %.1f [lindex $worst_response 1]]
 
 # SCAN CHAINS
 # Each chain traced from its scan input through the top's flops and the bank
-# segments, across any buffers that repair put on it.
+# segments, across any buffers that repair put on it. The link behind the
+# clock divider, which is clocked early, carries a dozen hold buffers.
 proc chain_successor {net chain depth} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -389,7 +390,7 @@ proc chain_successor {net chain depth} {
       return [list segment [[$inst findITerm "$::scan_out_port\[$chain\]"] getNet]]
     }
   }
-  if {$depth > 8} {
+  if {$depth > 24} {
     return {}
   }
   foreach iterm [$net getITerms] {
@@ -408,7 +409,7 @@ proc reaches_port_net {net target depth} {
   if {$net eq $target} {
     return 1
   }
-  if {$depth > 8} {
+  if {$depth > 24} {
     return 0
   }
   foreach iterm [$net getITerms] {

@@ -1,0 +1,130 @@
+tillite_l1 third route
+======================
+
+Top route 2 did not route within a session. Its 54 um south strip held the
+landing buffers, both crossbars, the output stages, the sampler macros, the
+search and the registers; about 2,100 response wires crossed the strip's
+middle against about 970 free horizontal tracks, and the router's markers
+gathered over a stack of OA222 cells that the region ``port_0`` held against
+its edge. The banks' nets over the other row arrived unbuffered with up to
+681 ps of slew. This run takes the top from a new floorplan built on the
+fifth partition run (191.472 x 146.560 um).
+
+Floorplan
+---------
+
+- The south strip's height comes from the wires through its middle: four
+  266-bit responses and four 50-bit requests cross it, and M4 and M6 give 36
+  horizontal tracks per um of which half are taken as free, so 71 um. The
+  crossbar selects each bank column on its own as kept nets (commit 2189bf4),
+  so that one bus per port crosses the middle instead of two.
+- The bank columns stand 6 um from the west edge. The 70 um east column
+  beside them holds the two sampler macros, pins facing east, and a region for
+  the sampler units, histogram, search and register block, with the AXI pins
+  on the east edge between the macros.
+- Channels are 11.5 um. The port pins and regions follow the span of the bank
+  columns, a quarter each; the port regions hold only their registers. The
+  miss interface sits in a region of 20 rows under its pins.
+- Die 470.016 x 391.680 um (1.2:1).
+
+Buffers at the partition pins
+-----------------------------
+
+Every bank signal pin meets its own buffer beside it, on the pin's own edge
+(requests and responses on the south edge, fill and miss on the north edge),
+with the short net dont_touch: 2,568 buffers, all within 10 um of their pins
+at placement. Nets with ends in both strips get a repeater in the channel
+(97). The first build put every buffer below its bank, so that the fill and
+miss pins on the banks' north edges were joined to buffers 150 um away; the
+global route then overflowed on M7 over the lower banks (14,990 of M7's
+24,896 overflow in a three-iteration probe) and was stopped.
+
+Clock
+-----
+
+Two trial trees failed before this one. With the divider and the clock mux in
+the east column, the east region's tree reached the register block's clock
+through the mux, and the tree session then stopped in the builder; the
+divider and the mux now join the south strip's tree. With the upper banks'
+clock pins on the channel region's tree, its 139 registers (the miss
+interface, which the placer had drawn into the channel) were clocked at
+2.8 ns; every macro now joins no region's tree, and the miss interface has
+its own region. On this build the core flops' mean arrival is 572 ps at SS,
+the register block's 588 ps, the lower banks' pins 297 ps and the upper
+banks' 351 ps, as the tree script aims.
+
+Hold repair
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - mode, corner
+     - hold buffers
+   * - tree
+     - functional, SS
+     - 2,047
+   * - hold
+     - functional, FF
+     - 2,385
+   * - shift, fast
+     - shift, FF
+     - 75
+   * - shift, slow
+     - shift, SS
+     - 0
+   * - last repair after the tree
+     - functional, SS
+     - 0
+
+Global route
+------------
+
+::
+
+    Total         13247513       1676283           12.65%             0 /  0 /  0
+    wns max 0.00
+    tns max 0.00
+    worst slack min 6.24
+
+No overflow, 12.65% of the resources used (21.31% for the build of commit
+67512d7 on the old floorplan). The flow's repair at global route reads no
+setup or hold miss at SS. The stage's own report, on the same parasitics with
+the functional SDC, reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup slack (ps)
+     - -99.4
+     - +38.3
+     - +41.3
+   * - hold slack (ps)
+     - +11.1
+     - +7.7
+     - -26.0
+   * - clock pin slew (ps)
+     - 128.3
+     - 118.7
+     - 115.1
+
+The setup miss at SS is one path, ``u_bank3/cfg_init_done`` through the AND of
+the four banks' init flags into ``g_request_port[0].u_port.accept_enable_reg``
+(about 500 um, leaving the bank at 814 ps); the next is -20.1 ps on requests
+into ``u_bank3``. The hold misses at FF are the L2 inputs (``miss_ready``,
+``fill_valid``, ``fill_data``) into their first flops. The report's scan trace
+stopped on one chain at the link behind the clock divider, which carries a
+dozen hold buffers; the trace now follows up to 24 buffers.
+
+.. image:: pictures/tillite_l1_grt_3.png
+
+The congestion report of the incremental route after the repair lists 270
+gcells, all in the port 3 output stage at x = 335 to 360 um near the south
+edge:
+
+.. image:: pictures/tillite_l1_grt_3_congestion.png
