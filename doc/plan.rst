@@ -78,7 +78,10 @@ LVT, RVT and SLVT cells and before the scan swap.
 
 The bank is within its plan. The top is about twice its estimate, and most of
 its flops hold responses in the landing buffers and the output skids. We plan the
-top at 31,000 cells from here on.
+top at 31,000 cells from here on. Measured later: the partition has 15,598 logic
+cells at synthesis after the path fixes and 19,845 routed (bank run 5); the top
+has 28,164 at synthesis and 44,634 cells at global route on the third floorplan,
+with 2,568 partition pin buffers and about 4,500 hold buffers.
 
 Partition interface
 -------------------
@@ -587,26 +590,25 @@ macros.
      - 8 x 1,404.48 and 4 x 87.78 um\ :sup:`2`
      - 11,587 um\ :sup:`2`
    * - cell area
-     - first synthesis with its scan flops and taps, as set in the floorplan
-       script
-     - 2,440 um\ :sup:`2`
+     - cells and taps of the routed partition in bank run 4 (3,052 um\ :sup:`2`)
+       and about 30 um\ :sup:`2` of spare cells, as set in the floorplan script
+     - 3,090 um\ :sup:`2`
    * - core height
-     - (11,587 + 2,440) / (0.53 x 190.392)
-     - 139.0 um
+     - (11,587 + 3,090) / (0.53 x 190.392)
+     - 145.5 um
    * - die height
      - core and 2 x 0.54 um margin, rounded up to the M6 pitch (0.064 um)
-     - 140.096 um
+     - 146.560 um
    * - rows
-     - 514 rows of 3,525 sites
-     - 190.35 x 138.78 um, 26,416.8 um\ :sup:`2`
+     - 538 rows of 3,525 sites
+     - 190.35 x 145.26 um, 27,650.2 um\ :sup:`2`
 
-The cell area at the first floorplan is larger than the script's figure. The flow
-synthesis gives 2,284 um\ :sup:`2` of standard cells, the scan swap adds
-248 um\ :sup:`2` (3,407 flops at 0.073 um\ :sup:`2` each), and 3,571 taps and end
-caps add 104 um\ :sup:`2`, 2,637 um\ :sup:`2` in all. The floorplan therefore starts
-at 53.8%, and the first placement of ``l1_bank`` ends at 54.8% after repair, within
-the floorplan check's 3 points of the target. With 2,637 um\ :sup:`2` the die
-would be 142.080 um tall. The outline is recomputed with the response queue depth.
+The first outline was sized for the cell area of the first synthesis with its
+scan flops and taps (2,440 um\ :sup:`2`), which gave 140.096 um and 53.1% at
+floorplan. The tree, the repairs, the scan swap and the ECO's hold cells then
+brought the routed partition to 3,052 um\ :sup:`2` and 55.4% (bank run 4). The
+outline is now sized for that routed figure, with the spare cells, and bank
+run 5 ends at 53.0% routed on a 28,062 um\ :sup:`2` die.
 
 Macro row and logic band
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -620,7 +622,7 @@ the north side, 1.32 um below the core edge, on the highest row at which the
 macros' M4 pins fall on M4 tracks. A soft blockage holds global placement to 30%
 density in each channel and leaves legalization and repair free to use it.
 
-The logic band fills the 53.5 um below the macro row. It holds the tag macros,
+The logic band fills the 60 um below the macro row. It holds the tag macros,
 the tag compare, the 1,024 protection flops with their 64 clock gates, the final
 way mux and the response queue, with the low half of the data on the west and the
 high half on the east. The tag macros stand in two columns at the centre, 10 um
@@ -637,52 +639,52 @@ apart, facing the compare logic between them.
    * - ``u_data0.u_low``
      - MY
      - 0.594
-     - 54.000
+     - 60.480
      - 0, 17.314 to 31.320
    * - ``u_data1.u_low``
      - R0
      - 31.320
-     - 54.000
+     - 60.480
      - 0
    * - ``u_data2.u_low``
      - MY
      - 48.060
-     - 54.000
+     - 60.480
      - 1, 64.780 to 78.786
    * - ``u_data3.u_low``
      - R0
      - 78.786
-     - 54.000
+     - 60.480
      - 1
    * - ``u_data0.u_high``
      - MY
      - 95.526
-     - 54.000
+     - 60.480
      - 2, 112.246 to 126.252
    * - ``u_data1.u_high``
      - R0
      - 126.252
-     - 54.000
+     - 60.480
      - 2
    * - ``u_data2.u_high``
      - MY
      - 142.992
-     - 54.000
+     - 60.480
      - 3, 159.712 to 173.718
    * - ``u_data3.u_high``
      - R0
      - 173.718
-     - 54.000
+     - 60.480
      - 3
    * - ``u_tag0.u_tag``, ``u_tag1.u_tag``
      - MY
-     - 76.140
-     - 28.080, 17.280
+     - 75.546
+     - 32.400, 21.600
      -
    * - ``u_tag2.u_tag``, ``u_tag3.u_tag``
      - R0
-     - 100.764
-     - 28.080, 17.280
+     - 98.550
+     - 32.400, 21.600
      -
 
 Partition pins
@@ -752,9 +754,18 @@ tall for the same reason.
 Top floorplan
 -------------
 
-The top's height is set by the two strips and two bank rows, and its width by the
-1.2:1 aspect ratio. Positions are rounded up to the M6 grid in y and the M5 grid
-in x.
+The top's height is set by the two strips, the two bank rows and the channel
+between them, and its width by the 1.2:1 aspect ratio. Positions are rounded
+up to the M6 grid in y and the M5 grid in x.
+
+The south strip's height comes from the horizontal wires through its middle.
+Each port on one half of the strip takes a response from the other half's bank
+column, 266 bits after the column select, and each port's 50-bit request
+reaches the other column: 4 x 266 + 4 x 50 = 1,264 wires. M4 and M6 give 36
+horizontal tracks per um, and we take half of them as free for through wires
+after power, pin access and the strip's own logic, so the strip needs 71 um.
+The first floorplan had 54 um, about 970 free tracks, for about 2,100 wires,
+because the multiplexer then mixed both columns' terms in one gate.
 
 .. list-table::
    :header-rows: 1
@@ -763,33 +774,34 @@ in x.
      - derivation
      - value
    * - south strip
-     - 54 um on the M6 grid
-     - 0 to 54.016 um
+     - 1,264 / 18 tracks per um on the M6 grid
+     - 0 to 71.040 um
    * - lower bank row
      - bank height
-     - 54.016 to 194.112 um
+     - 71.040 to 217.600 um
    * - horizontal channel
-     - 8 um
-     - 194.112 to 202.112 um
+     - 11.5 um on the M6 grid
+     - 217.600 to 229.120 um
    * - upper bank row
      - bank height
-     - 202.112 to 342.208 um
+     - 229.120 to 375.680 um
    * - north strip
      - 16 um
-     - 342.208 to 358.208 um
+     - 375.680 to 391.680 um
    * - die width
-     - 1.2 x 358.208 = 429.850 um on the M5 grid
-     - 429.888 um
+     - 1.2 x 391.680 on the M5 grid
+     - 470.016 um
    * - west column
-     - (429.888 - 2 x 191.472 - 8) / 2 on the M5 grid
-     - 19.488 um
+     - 6 um
+     - 6.000 um
    * - vertical channel
-     - 8 um, widened so that the mirrored east edge lands at 0.024 um modulo
+     - 11.5 um, widened so that the mirrored east edge lands at 0.024 um modulo
        0.048 um
-     - 8.040 um
+     - 11.544 um
    * - east column
-     - what is left
-     - 19.416 um
+     - what is left, at least two halos, a sampler macro, its pin clearance
+       and 26 um of logic
+     - 69.528 um
 
 .. list-table::
    :header-rows: 1
@@ -800,29 +812,36 @@ in x.
      - y (um)
    * - ``u_bank0``
      - R0
-     - 19.488
-     - 54.016
+     - 6.000
+     - 71.040
    * - ``u_bank1``
      - MY
-     - 219.000 (east edge 410.472)
-     - 54.016
+     - 209.016 (east edge 400.488)
+     - 71.040
    * - ``u_bank2``
      - R0
-     - 19.488
-     - 202.112
+     - 6.000
+     - 229.120
    * - ``u_bank3``
      - MY
-     - 219.000 (east edge 410.472)
-     - 202.112
+     - 209.016 (east edge 400.488)
+     - 229.120
    * - ``g_sampler[0].u_sampler.u_ram.u_ram``
-     - R0
-     - 335.448
-     - 4.320
+     - MY
+     - 404.514
+     - 71.280
    * - ``g_sampler[1].u_sampler.u_ram.u_ram``
      - MY
-     - 372.654
-     - 4.320
+     - 404.514
+     - 231.120
 
+The sampler macros stand in the east column beside the banks, pins facing east
+toward a region that holds the sampler units, histogram, search and register
+block; the AXI pins sit on the east edge between the macros. Nothing of these
+stands in the crossbar's span. The port pins and port regions take a quarter
+each of the two bank columns' span, and the port regions hold only their
+registers. Every bank signal pin meets its own buffer beside it, on the pin's
+edge, and a net with ends in both strips gets a repeater in the channel.
 Both channels are plain and under the 12 um limit. Placement blockages cover each
 bank and its 2 um halo and keep the top's cells off the banks in every later
 legalization.
