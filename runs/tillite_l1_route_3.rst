@@ -128,3 +128,33 @@ gcells, all in the port 3 output stage at x = 335 to 360 um near the south
 edge:
 
 .. image:: pictures/tillite_l1_grt_3_congestion.png
+
+Detailed route
+--------------
+
+The detailed route ran without a pass limit at 12 threads and ended with no
+marker after 1 h 44 min (6,269 s; 11 h 19 min of CPU, 22.9 GB peak)::
+
+    Number of violations = 24309   (pass 0)
+    Number of violations = 1364    (pass 3)
+    Number of violations = 282     (pass 9)
+    Number of violations = 6       (pass 14)
+    Number of violations = 0
+
+Top route 2 had been held to twelve passes after 2 h 44 min, with 144
+markers left.
+
+SLVT and hold stages
+--------------------
+
+The SLVT stage read -110.7 ps of setup at SS on the routed layout's extracted
+parasitics and swapped 690 cells on 285 paths to SLVT, after which it reads
++9.5 ps (3,023 swaps on top route 2). The fast session took no swap back;
+it reads -39.8 ps of hold at FF, on paths that the swaps do not touch. No hold
+repair runs after the detailed route in the committed flow (the ECO stage,
+``make top_eco``, routes the changed nets again and was not run here).
+
+The routed stage's own report stopped on the SPEF that it writes, because the
+sampler taps' escaped names reach the file before the SLVT stage renames them
+(``STA-1670 ... 5_route.spef line 41628, syntax error``). The final stage's
+report reads the renamed database.
