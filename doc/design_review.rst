@@ -173,7 +173,8 @@ read against the requirements in the same way. The findings and their fixes:
        the AXI pins. The port pins and regions follow the banks' span, and the
        port regions hold only their registers.
      - global-route congestion map and overflow; detailed route to 0 markers
-     - see below
+     - top route 3: no overflow at global route, 12.65% of resources (21.31%
+       before); detailed route ends at 0 markers
    * - C2
      - serious
      - The partition was closed with a BUFx4 on each input and 10 fF on each
@@ -184,7 +185,8 @@ read against the requirements in the same way. The findings and their fixes:
        load and times. The top puts a buffer beside every partition pin and a
        repeater in the channel on every net that runs over both bank rows.
      - ``scripts/flat_timing`` at SS setup and FF hold with every driver annotated
-     - see below
+     - top route 3: -76 ps at SS (a scan link between banks), -7 ps at FF,
+       1,674 drivers without parasitics; fails (-178, -50 and 515 before)
    * - C3
      - serious
      - 53.1% at floorplan became 55.4% routed after scan swap, tree, repair and
@@ -192,7 +194,7 @@ read against the requirements in the same way. The findings and their fixes:
      - The outline is sized for the routed cell area of the fourth run plus the
        spare cells, 191.472 x 146.560 um.
      - die-area goal in the whole partition run; utilization on the routed partition
-     - see below
+     - bank run 5: SIGNOFF PASS, 28,062 um2, 53.0% routed
    * - C4
      - serious
      - ``rspP_ready`` reached the output stages' clock-gate enables through
@@ -200,7 +202,8 @@ read against the requirements in the same way. The findings and their fixes:
      - The output stages write at a pointer on the arbiter's push and read
        through a mux at a pointer, so no port input reaches a gate enable.
      - bench (latency, workload, stall tests); setup on those endpoints
-     - bench passes, 6 cycles to every bank, 128 B per cycle
+     - bench passes, 6 cycles to every bank, 128 B per cycle; no port input
+       reaches a gate enable in the synthesized top
    * - C5
      - serious
      - Hold was repaired in the functional mode only: -53.8 ps at FF and -363 ps
@@ -209,13 +212,15 @@ read against the requirements in the same way. The findings and their fixes:
        their targets, and hold is repaired in the shift mode at FF and SS in
        stages of their own before the last functional session at SS.
      - sign-off slack in both modes at every corner
-     - see below
+     - top route 3: setup passes everywhere; hold -12.9 ps at FF and -14.2 ps
+       at FF in the shift mode on a few input paths, not repaired after the
+       detailed route
    * - C6
      - serious
      - The top's detailed route was ended by a pass limit.
      - The limit is removed.
      - the route log ending at 0 markers, its time recorded
-     - see below
+     - top route 3: 0 markers after 1 h 44 min
    * - C7
      - serious
      - VDD read 16.2% at one channel cell and VSS was not analysed.
@@ -224,4 +229,5 @@ read against the requirements in the same way. The findings and their fixes:
        run's power at its pins.
      - top ``ir`` check on both rails; the 3% per rail target with the
        partition's share
-     - see below
+     - top route 3: both rails analysed, the banks' power drawn at their pins;
+       VDD 10.4%, VSS 9.7% at the banks; fails

@@ -165,6 +165,17 @@ standard-cell area without macros and taps.
      - 7,548
      - `tillite_l1 third route <tillite_l1_route_3.rst>`_
 
+   * - 15
+     - tillite_l1
+     - detailed route without a pass limit, SLVT stage, fill, GDS; whole sign-off run in three parts
+     - +9.5
+     - 0
+     - -12.9
+     - 0
+     - 0 router markers; routing, DRC and LVS pass
+     - 7,219
+     - `tillite_l1 third route <tillite_l1_route_3.rst>`_
+
 The cell counts at each synthesis and the choice of the response queue depth
 are in `cell counts <cell_counts.rst>`_.
 

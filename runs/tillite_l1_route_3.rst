@@ -158,3 +158,93 @@ The routed stage's own report stopped on the SPEF that it writes, because the
 sampler taps' escaped names reach the file before the SLVT stage renames them
 (``STA-1670 ... 5_route.spef line 41628, syntax error``). The final stage's
 report reads the renamed database.
+
+Sign-off
+--------
+
+The whole sign-off run was made in three parts on the final database and GDS
+of this layout (configuration of commit 4dce35c), besides the function checks
+on the RTL: layout and timing, logic, and the decks. Routing, DRC and LVS pass
+on every item; each failed only on its pending row from top route 2, which
+names nothing that fails any more, and the rows were removed. Lines from the
+runs::
+
+    slack  setup/func/SS      0.009521 ns (at least 0), u_bank3/brsp_valid to g_landing[3].u_landing.g_slot[1].u_gate.u_icg/ENA
+    slack  hold/func/FF      -0.012866 ns, scan_in[7] to u_reset.g_unit_copy[12].reset_n_q_reg/SI; 6 of 18983 endpoints miss
+    slack  hold/shift/FF     -0.014243 ns, axi_rready to u_axi.read_valid_q_reg/D; 10 of 18985 endpoints miss
+    clocks port_skew/func/SS  0.068594 ns (at most 0.05), u_reset.g_unit_copy[12].reset_n_q_reg/CLK at 0.5906, mean 0.522
+    electrical slew/func/SS   289 pins over; worst wire20604/A 0.6212 ns (at most 0.32)
+    ir     drop/VDD          10.375 % (at most 2), 72.6 mV at u_bank2 (100.62, 302.29)
+    ir     drop/VSS           9.7194 % (at most 2), 68 mV at u_bank0 (100.044, 144.204)
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top route 2
+     - top route 3
+   * - routing
+     - 148 items
+     - pass
+   * - DRC
+     - 700 items
+     - pass (384 of 1,920 windows)
+   * - LVS
+     - 9 shorts
+     - pass
+   * - setup at SS (ps)
+     - -14.9
+     - +9.5
+   * - hold at FF (ps)
+     - -53.8
+     - -12.9 (6 endpoints)
+   * - hold in the shift mode (ps)
+     - -363 at SS
+     - -14.2 at FF (10 endpoints), +2.4 at SS
+   * - slew over the limit at SS
+     - 600 pins
+     - 289 pins
+   * - clock pin slew at TT (ps)
+     - 114.5
+     - 52.7, passes
+   * - port skew at SS (ps)
+     - passed
+     - 68.6 against 50
+   * - IR drop VDD / VSS
+     - 16.2% / not analysed
+     - 10.4% / 9.7%
+   * - power
+     - not recorded
+     - 497.3 mW (464.3 mW in the macros and banks)
+
+Placement, macros, grid, power, corners, parasitics, sdc, constrained,
+exceptions, levels and every logic check (size, structure, equiv, rtl,
+crossings, gatesim) pass; design, bench, coverage and mutants pass on the RTL
+of commit 4dce35c. The goals check could not run in a part that has no bench
+figures.
+
+.. image:: pictures/tillite_l1_final_route3.png
+
+The drop now lies at the banks: each bank draws its own run's power at its M5
+supply pins, and the top feeds them only through the M7 straps over those pins
+and the M6 stripes on one reserved track in thirty. The remaining hold misses
+are a few input paths into their first flops (scan inputs and AXI ready) and
+one AXI output, which the flow does not repair after the detailed route; the
+port skew comes from the reset copy ``u_reset.g_unit_copy[12]``, clocked
+69 ps after the register mean. The slew misses were not read further.
+
+Own checks on the final netlists
+--------------------------------
+
+- ``scripts/scan_shift``: the eight top chains (2,911 to 2,916 flops through
+  the banks' segments) shift clean; PASS.
+- ``scripts/vt_share``: SLVT 9.3% of the top's 44,634 cells and 4.4% of the
+  partition's 19,845; PASS.
+- ``scripts/handoff/latency_gates``: 6 cycles to every bank on the final
+  netlists of both levels, as on RTL; the table is ``handoff/latency.rst``.
+- ``scripts/flat_timing`` with the partition's fifth run: setup -76 ps at SS
+  on the scan link from ``u_bank2``'s chain into ``u_bank0``, which the
+  functional sign-off holds at 0 at the bank pins and this script does not,
+  then -36.8 ps on ``fill_data`` into ``u_fill.head_entry``; hold -7 ps at FF
+  on ``bfill_data`` into ``u_bank3``'s fill buffer; 1,674 drivers without
+  parasitics; FAIL. On top route 2 it read -178 ps, -50 ps and 515 drivers.

@@ -10,77 +10,71 @@ four times under the top level `tillite_l1`.
 The design is **not signed off**. The partition `l1_bank` is signed off at its
 own level: its whole sign-off run ends in SIGNOFF PASS at 53.0% utilization
 and a 28,062 um2 outline (bank run 5). The top was laid out again from the
-response data flow after its second route (top route 2), with a buffer at
-every partition pin; the new layout reaches global route with no overflow and
-no miss in the flow's own repair (top route 3), and its detailed route is the
-next result. The last sign-off run of the top is that of top route 2, which
-missed routing, LVS, DRC, slack, electrical, clocks and IR. The status of each
-target is below.
+response data flow, with a buffer at every partition pin, and routed without
+a pass limit to no marker in 1 h 44 min (top route 3). Its whole sign-off run,
+in three parts, passes routing, DRC, LVS, setup in every mode and corner and
+every logic check, and misses hold by up to 14.2 ps on a few input paths,
+port skew on one reset copy, slew on 289 pins and IR drop (10.4% at the banks'
+supply pins against the top's 2.0% share). Flat timing misses. The status of
+each target is below.
 
-![tillite_l1 at global route](runs/pictures/tillite_l1_grt_3.png)
+![tillite_l1 routed](runs/pictures/tillite_l1_final_route3.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column (runs/index.rst lists
 every run). Bank run 5 is the fifth whole sign-off run of `l1_bank`, made with
-the flow and RTL of commit 06122be. Top route 2 (runs/tillite_l1_route_2.rst)
-was made on the RTL of commit ce40c78 with the flow of commits 2317bf1 to
-05424cb and signed off with the configuration of commit 8bb0a2a. Top route 3
-(runs/tillite_l1_route_3.rst) is the new floorplan, on the RTL and flow of
-commit 4dce35c, so far to global route.
+the flow and RTL of commit 06122be. Top route 3 (runs/tillite_l1_route_3.rst)
+was built with the RTL and flow of commit 4dce35c and signed off with its
+configuration; top route 2 (runs/tillite_l1_route_2.rst) is the layout before.
 
 | target (requirements) | measured | source | status |
 |---|---|---|---|
-| load-hit latency at most 6 cycles to every bank | 6 to each bank from each port, on RTL and on the final netlists of both levels together | bench `test=latency` under signoff (commit 4dce35c); `scripts/handoff/latency_gates` on top route 2 with bank run 4 | met |
+| load-hit latency at most 6 cycles to every bank | 6 to each bank, on RTL and on the final netlists of both levels together | bench `test=latency` under signoff and `make latency_table` (`handoff/latency.rst`), top route 3 with bank run 5 | met |
 | four hits per cycle, 128 B per cycle | 128 B per cycle | bench `test=workload` under signoff (commit 4dce35c) | met |
 | 1.0 GHz at SS with 5% OCV, setup, partition | +18.4 ps | bank run 5 | met |
 | hold at FF, partition | +7.7 ps | bank run 5 | met |
-| 1.0 GHz at SS, top | -14.9 ps (top route 2, sign-off); 0 ps in the flow's repair and -99.4 ps on one path in the stage report at global route (top route 3) | top routes 2 and 3 | open |
-| hold at FF, top | -53.8 ps at FF, -363 ps at SS in the shift mode (top route 2, sign-off); -26.0 ps at FF on the L2 inputs at global route (top route 3) | top routes 2 and 3 | open |
-| flat timing across both levels | setup -178 ps at SS, hold -50 ps at FF; 515 drivers without parasitics | `scripts/flat_timing`, top route 2 with bank run 4 | open |
-| scan shift through every chain on the final netlists | top: 8 chains of 2,909 to 2,916 flops, clean; partition: 8 chains, clean | `scripts/scan_shift`, top route 2, bank run 4 | met on top route 2 |
+| 1.0 GHz at SS, top | +9.5 ps; setup passes in both modes at every corner | top route 3, sign-off | met |
+| hold at FF, top | -12.9 ps (6 endpoints) in the functional mode, -14.2 ps (10 endpoints) in the shift mode, -4.0 ps output hold on `axi_bvalid`; +2.4 ps at SS | top route 3, sign-off | open |
+| flat timing across both levels | setup -76 ps at SS (a scan link between banks, which the functional sign-off holds at 0), hold -7 ps at FF; 1,674 drivers without parasitics | `scripts/flat_timing`, top route 3 with bank run 5 | open |
+| scan shift through every chain on the final netlists | top: 8 chains of 2,911 to 2,916 flops, clean; partition: 8 chains, clean | `scripts/scan_shift`, top route 3, bank run 4 | met |
 | no control output unknown after reset (four-state) | 0 unknown in each of three reset sequences, RTL and both synthesized netlists | `scripts/reset_xcheck` | met |
 | partition utilization 53% | 53.0% routed, spare cells counted | bank run 5 | met |
 | plain channels at most 12 um | 11.544 um and 11.520 um | top floorplan, top route 3 | met |
-| SLVT at most 35% of cells at each level | 4.4% bank (bank run 5), 12.7% top (top route 2) | flow report, `scripts/vt_share` | met |
-| static IR drop at most 3% per rail (partition share 1.0%, top 2.0%) | partition 0.62% (VSS), 0.60% (VDD); top VDD 16.2% at one channel cell, VSS not analysed | bank run 5, top route 2 | partition met, top open |
+| SLVT at most 35% of cells at each level | 4.4% bank, 9.3% top (4,135 of 44,634 cells) on the final netlists | `scripts/vt_share`, bank run 5, top route 3 | met |
+| static IR drop at most 3% per rail (partition share 1.0%, top 2.0%) | partition 0.62% (VSS), 0.60% (VDD); top 10.4% (VDD) and 9.7% (VSS) at the banks' supply pins | bank run 5, top route 3 | partition met, top open |
 | 50 SRAM macros | 32 + 16 + 2 | RTL and both floorplans | met |
-| about 95,000 cells (20,000 a partition, 15,000 top) | 15,598 a partition and 28,164 top synthesized; 19,845 a partition routed, 44,634 top at global route | flow synthesis, bank run 5, top route 3 | recorded, not padded |
+| about 95,000 cells (20,000 a partition, 15,000 top) | 15,598 a partition and 28,164 top synthesized; 19,845 a partition and 44,634 top routed (124,014) | flow synthesis, bank run 5, top route 3 | recorded, not padded |
 | DRC and LVS, partition | pass | bank run 5 | met |
-| DRC and LVS, top | LVS: 9 shorts; DRC: 697 M6 maximum-width items on the M5 to M8 via stacks of the top's grid; routing check 148 items | top route 2, sign-off | open |
-| both levels sign off flat | bank SIGNOFF PASS, recorded in `runs/signoff.csv`; top not passing | bank run 5, top route 2 | partition met, top open |
+| DRC and LVS, top | pass (DRC on 384 of 1,920 windows); routing check clean | top route 3, sign-off | met |
+| both levels sign off flat | bank SIGNOFF PASS, recorded in `runs/signoff.csv`; top not passing (hold, clocks, electrical, IR) | bank run 5, top route 3 | partition met, top open |
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The top's detailed route on the new floorplan (top route 3) has not ended
-  yet. Top route 2, the last routed top, was held to twelve router passes and
-  left 144 markers over a stack of multiplexer cells in the old south strip;
-  the new floorplan derives the strip's height from the wires through its
-  middle, moves the sampler macros, search and registers into an east column,
-  selects each bank column on its own in the crossbar and holds only the port
-  registers in the port regions. At global route it has no overflow and uses
-  12.65% of the routing resources (21.31% on the old floorplan).
-- Timing at the top's global route: the flow's repair reads no miss at SS,
-  while the stage report reads -99.4 ps on one path, the AND of the four banks'
-  init flags from `u_bank3` into the far request port's accept flop (about
-  500 um), and -20.1 ps on requests into `u_bank3`. Hold at FF reads -26.0 ps
-  on the L2 inputs into their first flops. Hold is now repaired in the shift
-  mode too, at FF and SS. The routed figures and the SLVT stage's result
-  follow the route.
-- Clock pin slew at TT reads 118.7 ps at global route against the 60 ps limit
-  (114.5 ps on top route 2); it was not mended by the smaller leaves.
-- Electrical, IR, DRC and LVS of the top are known only from top route 2:
-  600 pins over the slew limit (the partition pins now have their own
-  buffers), VDD drop 16.2% at one channel cell with VSS not analysed (rows,
-  grid stacks and feed points have been mended since), 697 M6 width items on
-  the grid's stacks (now kept to six cut rows), 9 LVS shorts in the router's
-  window.
-- Flat timing across both levels: setup -178 ps at SS and 515 drivers without
-  parasitics on top route 2. The partition now states its drive and load in
-  one budget file, and the top buffers every partition pin to meet it; not yet
-  measured flat.
+- IR drop at the top: 10.4% on VDD and 9.7% on VSS, both at the banks' supply
+  pins, against the top's 2.0% share. Each bank draws its own run's power at
+  its M5 pins, and the top feeds those only through M7 straps over the pins
+  and M6 stripes on one reserved track in thirty. The top's grid over the banks
+  is the next design step.
+- Hold at the top: -12.9 ps at FF in the functional mode on six endpoints
+  (scan inputs and request inputs into their first flops), -14.2 ps at FF in
+  the shift mode on ten (AXI ready inputs), -4.0 ps of output hold on
+  `axi_bvalid`. Hold is repaired after the tree in both modes, but nothing
+  repairs it after the detailed route in the committed flow; `make top_eco`
+  exists and was not run on this layout.
+- Port skew: `u_reset.g_unit_copy[12]` is clocked 69 ps after the register
+  mean at SS (limit 50 ps); 95 of 3,136 port registers are over at SS.
+- Electrical: 289 pins over the 320 ps slew limit at SS, worst 621 ps; not
+  read further.
+- Flat timing: -76 ps of setup at SS on a scan link between the banks' chains,
+  which the functional sign-off holds at 0 at the bank pins and the flat script
+  does not; -36.8 ps on `fill_data` into its first flops; -7 ps of hold at FF
+  on the fill bus into `u_bank3`'s fill buffer; 1,674 drivers without
+  parasitics.
+- The routed stage's own report stops on the SPEF that it writes, because the
+  sampler taps' escaped names reach it before the SLVT stage renames them.
 - `runs/signoff.csv` holds the partition's row; the top's is written from its
   first passing whole run.
 - The top is 28,164 cells at synthesis against the requirements' 15,000,
@@ -94,6 +88,8 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   bank's RTL (resets in `lookup_init` and `fill_allocate`, a sample tag bit,
   two protection update enables). They pass the mutant check's bars and have
   no test of their own yet.
+- `make signoff` has not yet been run from a clean checkout; the runs above
+  were made stage by stage with the committed flow.
 
 ## RTL freeze
 
