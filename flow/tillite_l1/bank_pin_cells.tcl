@@ -1,16 +1,22 @@
 # BANK PIN BUFFERS
 # Every signal pin of a bank meets its own buffer in the first free row
-# beside it, so that the bank sees the transition and load of its budget
-# (sdc/l1_bank_budget.tcl) whatever the top's wire behind the buffer. The
-# short net between pin and buffer is dont_touch, so no repair removes the
-# buffer or puts another on that net. The clock and the chain ends are left
-# out: the tree and the scan stitch give those their own cells.
+# beside it, on the pin's own edge: requests and responses on the south
+# edge, fill and miss on the north edge. The bank then sees the transition
+# and load of its budget (sdc/l1_bank_budget.tcl) whatever the top's wire
+# behind the buffer. The short net between pin and buffer is dont_touch, so
+# no repair removes the buffer or puts another on that net. Under a lower
+# bank the buffer joins the landing region there, which holds those rows.
+# The clock and the chain ends are left out: the tree and the scan stitch
+# give those their own cells.
 set top_block [ord::get_db_block]
 set pin_gap [expr {$macro_halo + 1.5 * $row_height}]
 set bank_buffers 0
 foreach index {0 1 2 3} {
   set bank [bank_of $index]
-  set bank_bottom [dbu_to_um [[$bank getBBox] yMin]]
+  set bank_box [$bank getBBox]
+  set bank_bottom [dbu_to_um [$bank_box yMin]]
+  set bank_top [dbu_to_um [$bank_box yMax]]
+  set landing_group [$top_block findGroup landing_$index]
   foreach iterm [$bank getITerms] {
     set mterm [$iterm getMTerm]
     set name [$mterm getName]
@@ -24,7 +30,13 @@ foreach index {0 1 2 3} {
     }
     set box [$iterm getBBox]
     set x [dbu_to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set location [list $x [expr {$bank_bottom - $pin_gap}]]
+    set y [dbu_to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set south_edge [expr {$y - $bank_bottom < $bank_top - $y}]
+    if {$south_edge} {
+      set location [list $x [expr {$bank_bottom - $pin_gap}]]
+    } else {
+      set location [list $x [expr {$bank_top + $pin_gap}]]
+    }
     set pin [get_pins "[$bank getName]/$name"]
     if {[$iterm isOutputSignal]} {
       insert_buffer -buffer_cell $bank_output_buffer -net [get_nets [$net getName]] \
@@ -33,7 +45,15 @@ foreach index {0 1 2 3} {
       insert_buffer -buffer_cell $bank_input_buffer -net [get_nets [$net getName]] \
         -load_pins $pin -location $location -buffer_name bank_pin_buffer -net_name bank_pin_in
     }
-    [$iterm getNet] setDoNotTouch 1
+    set pin_net [$iterm getNet]
+    $pin_net setDoNotTouch 1
+    if {$south_edge && $index < 2} {
+      foreach other [$pin_net getITerms] {
+        if {[$other getInst] ne $bank} {
+          $landing_group addInst [$other getInst]
+        }
+      }
+    }
     incr bank_buffers
   }
 }
