@@ -8,7 +8,9 @@ middle against about 970 free horizontal tracks, and the router's markers
 gathered over a stack of OA222 cells that the region ``port_0`` held against
 its edge. The banks' nets over the other row arrived unbuffered with up to
 681 ps of slew. This run takes the top from a new floorplan built on the
-fifth partition run (191.472 x 146.560 um).
+fifth partition run (191.472 x 146.560 um), with the RTL and flow of commit
+ab066fa (the pin buffers' edge fix of that commit was in the build, ahead of
+its commit).
 
 Floorplan
 ---------

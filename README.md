@@ -25,7 +25,7 @@ each target is below.
 Figures come from the runs named in the last column (runs/index.rst lists
 every run). Bank run 5 is the fifth whole sign-off run of `l1_bank`, made with
 the flow and RTL of commit 06122be. Top route 3 (runs/tillite_l1_route_3.rst)
-was built with the RTL and flow of commit 4dce35c and signed off with its
+was built with the RTL and flow of commit ab066fa and signed off with its
 configuration; top route 2 (runs/tillite_l1_route_2.rst) is the layout before.
 
 | target (requirements) | measured | source | status |
