@@ -129,11 +129,48 @@ foreach bar $bars {
   lappend cover_lines [lef_rect [list [$die xMin] $y_min [$die xMax] $y_max]]
 }
 
+# SUPPLY PIN SEGMENTS
+# The top's drop analysis gives a block's current to the centre of each
+# rectangle of its supply pins. One rectangle per strap put a bank's whole
+# current at 33 points halfway up its straps, next to single vias, although
+# the bank's rails draw it all along each strap. So each strap is written as
+# segments of one strap pitch, with the same metal in all.
+set segment_length [um $m5_strap_pitch]
+proc supply_segments {line} {
+  if {![regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent x_min y_min x_max y_max]} {
+    return [list $line]
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set bottom [expr {round($y_min * $units)}]
+  set top [expr {round($y_max * $units)}]
+  set count [expr {max(1, round(double($top - $bottom) / $::segment_length))}]
+  set segments {}
+  for {set i 0} {$i < $count} {incr i} {
+    set low [expr {$bottom + ($top - $bottom) * $i / $count}]
+    set high [expr {$bottom + ($top - $bottom) * ($i + 1) / $count}]
+    lappend segments [format "%sRECT  %s %.3f %s %.3f ;" $indent $x_min \
+      [expr {double($low) / $units}] $x_max [expr {double($high) / $units}]]
+  }
+  return $segments
+}
+
 set output {}
 set in_obs 0
 set skipping 0
+set supply_pin ""
+set segment_count 0
 foreach line $lines {
   set word [lindex $line 0]
+  if {$word eq "PIN" && [lindex $line 1] in {VDD VSS}} {
+    set supply_pin [lindex $line 1]
+  } elseif {$word eq "END" && [lindex $line 1] eq $supply_pin} {
+    set supply_pin ""
+  } elseif {$supply_pin ne "" && $word eq "RECT"} {
+    set segments [supply_segments $line]
+    lappend output {*}$segments
+    incr segment_count [llength $segments]
+    continue
+  }
   if {$word eq "OBS"} {
     set in_obs 1
   } elseif {$in_obs && $word eq "END"} {
@@ -154,3 +191,7 @@ file rename -force $lef_file.tmp $lef_file
 
 puts "abstract: [llength $reserved] reserved $reserved_layer tracks, [llength $bars] bars,\
   [llength $pin_boxes] pins and [llength $pin_cover] covers on $supply_pin_layer"
+if {$segment_count == 0} {
+  error "no supply pin rectangles in the abstract"
+}
+puts "abstract: supply pins written as $segment_count segments"

@@ -45,7 +45,8 @@ foreach orient {R0 MY} {
   }
   set bank [lindex $instances 0]
 
-  # Supply pin centres across the bank, west to east.
+  # Supply pin centres across the bank, west to east, each strap once, since
+  # the abstract writes a strap in segments.
   set pins {}
   foreach net {VDD VSS} {
     foreach shape [[$bank findITerm $net] getGeometries] {
@@ -53,7 +54,7 @@ foreach orient {R0 MY} {
       lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] $net]
     }
   }
-  set pins [lsort -integer -index 0 $pins]
+  set pins [lsort -unique -integer -index 0 $pins]
   lassign [lindex $pins 0] first_x first_net
   set strap_pitch [expr {[lindex $pins 2 0] - $first_x}]
   set pair_step [expr {[lindex $pins 1 0] - $first_x}]

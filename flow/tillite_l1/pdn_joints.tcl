@@ -29,17 +29,27 @@ foreach net_name {VSS VDD} first {1 2} {
   foreach index {0 1 2 3} {
     set bank [bank_of $index]
     set box [$bank getBBox]
-    set pins {}
+    # Each strap's segments in the abstract are joined into one span.
+    set straps {}
     foreach shape [[$bank findITerm $net_name] getGeometries] {
-      lappend pins [lindex $shape 1]
+      set pin [lindex $shape 1]
+      set strap [list [$pin xMin] [$pin xMax]]
+      set span [list [$pin yMin] [$pin yMax]]
+      if {[dict exists $straps $strap]} {
+        lassign [dict get $straps $strap] low high
+        set span [list [expr {min($low, [$pin yMin])}] [expr {max($high, [$pin yMax])}]]
+      }
+      dict set straps $strap $span
     }
     set count 0
     for {set track $first} {$track < [llength $reserved]} {incr track $m6_stripe_period} {
       set y [expr {[$box yMin] + [lindex $reserved $track]}]
       set crossings {}
-      foreach pin $pins {
-        if {$y - $half_height >= [$pin yMin] && $y + $half_height <= [$pin yMax]} {
-          lappend crossings [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      dict for {strap span} $straps {
+        lassign $strap x_min x_max
+        lassign $span y_min y_max
+        if {$y - $half_height >= $y_min && $y + $half_height <= $y_max} {
+          lappend crossings [expr {($x_min + $x_max) / 2}]
         }
       }
       if {[llength $crossings] == 0} {
