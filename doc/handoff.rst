@@ -317,6 +317,16 @@ The chip's grid must bring the supply to the M9 straps at those pads, which
 ``handoff/feed_points_tillite_l1.csv`` lists. The shares assume an ideal supply
 there.
 
+The partition's abstract writes each M5 supply strap as 25 abutting
+rectangles of one strap pitch (5.8 um) rather than one. The metal is the same,
+and so are the LVS and the routing. The drop analysis gives a block's current
+to the centre of each rectangle of its supply pins, so with one rectangle a
+strap a bank drew its whole 112 mW at 33 points halfway up its straps, next to
+single vias, and the top read 72.6 mV there on route 3's layout. Drawn along
+the strap, as the bank's rails draw it, the same layout reads 10.4 mV. A chip
+that analyses the block hierarchically should feed the bank's current along its
+straps in the same way, or use the bank's own drop map.
+
 Scan chains
 ~~~~~~~~~~~
 

@@ -50,11 +50,11 @@ top_report:    $(TOP_BUILD)/reports/3_place.txt
 top_cts:       $(TOP_BUILD)/4_cts.odb
 top_groute:    $(TOP_BUILD)/5_1_grt.odb
 top_route:     $(TOP_BUILD)/5_route.odb
-top_eco:       $(TOP_BUILD)/reports/5_2_eco.txt
+top_eco:       $(TOP_BUILD)/5_8_eco.odb
 top_vt:        $(TOP_BUILD)/5_4_vt.odb
 top_fill:      $(TOP_BUILD)/final.odb
 top_gds:       $(TOP_BUILD)/final.gds
-top_reports:   $(foreach stage,3_place 4_cts 5_1_grt 5_route final,$(TOP_BUILD)/reports/$(stage).txt)
+top_reports:   $(foreach stage,3_place 4_cts 5_1_grt final,$(TOP_BUILD)/reports/$(stage).txt)
 top_all:       views top_reports top_gds
 
 # STAGE RUNNER
@@ -177,32 +177,10 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/.route.sum
 	$(call top_stage,$(TOP_LOGS),route,$(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) \
 	  $(ROUTE_OPENROAD) flow/lib/top_detail_route.tcl)
 
-# ECO
-# The routed layout is repaired on its extracted parasitics (the SPEF of its
-# report), hold at FF and then setup at SS, each in a session of its own; the
-# second session routes the changed nets. Its detailed route takes up the
-# whole layout again in its first pass, so this ECO, needed for hold misses,
-# is made by 'make top_eco' and judged on its own report before the fill
-# takes it: TOP_ROUTED names the routed database that the fill and GDS start
-# from.
-ECO_INPUTS := flow/lib/top_eco.tcl flow/$(TOP)/route.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS)
-$(TOP_BUILD)/.eco_hold.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
-$(TOP_BUILD)/.eco_hold.sum: $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/reports/5_route.txt $(ECO_INPUTS)
-$(TOP_BUILD)/5_2_hold.odb: $(TOP_BUILD)/.eco_hold.sum
-	$(call top_stage,$(TOP_LOGS),eco_hold,$(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) ECO_CORNER=fast \
-	  ECO_SOURCE=5_route ECO_TARGET=5_2_hold $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
-
-$(TOP_BUILD)/.eco.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
-$(TOP_BUILD)/.eco.sum: $(TOP_BUILD)/5_2_hold.odb $(ECO_INPUTS)
-$(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/.eco.sum
-	$(call top_stage,$(TOP_LOGS),eco,$(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) ECO_CORNER=slow \
-	  ECO_SOURCE=5_2_hold ECO_TARGET=5_2_eco $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
-
 # THRESHOLD-VOLTAGE ECO
 # Setup misses on the routed layout are mended by swapping the cells of each
 # failing path to SLVT, which moves no cell and no wire; the fast session
-# takes back any swap on a path that then misses hold. The fill starts from
-# its result.
+# takes back any swap on a path that then misses hold.
 $(TOP_BUILD)/.vt_setup.sum: $(TOP_BUILD)/5_route.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS)
 $(TOP_BUILD)/5_3_vt.odb: $(TOP_BUILD)/.vt_setup.sum
 	$(call top_stage,$(TOP_LOGS),vt_setup,$(TOP_ENV) ECO_CORNER=slow ECO_SOURCE=5_route \
@@ -213,7 +191,52 @@ $(TOP_BUILD)/5_4_vt.odb: $(TOP_BUILD)/.vt_hold.sum
 	$(call top_stage,$(TOP_LOGS),vt_hold,$(TOP_ENV) ECO_CORNER=fast ECO_SOURCE=5_3_vt \
 	  ECO_TARGET=5_4_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
 
-TOP_ROUTED := 5_4_vt
+# ECO
+# The routed layout is repaired on its extracted parasitics (the SPEF of the
+# threshold-voltage stage), each corner in a session of its own: the port
+# registers' clocks at SS, hold at FF in the functional and the shift mode,
+# then slew at SS, whose session routes the changed nets.
+ECO_INPUTS := flow/lib/top_eco.tcl flow/$(TOP)/route.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS)
+ECO_ENV := $(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) ECO_SPEF=5_3_vt
+$(TOP_BUILD)/.eco_skew.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
+$(TOP_BUILD)/.eco_skew.sum: $(TOP_BUILD)/5_4_vt.odb $(ECO_INPUTS) flow/$(TOP)/port_skew.tcl
+$(TOP_BUILD)/5_5_skew.odb: $(TOP_BUILD)/.eco_skew.sum
+	$(call top_stage,$(TOP_LOGS),eco_skew,$(ECO_ENV) ECO_CORNER=slow ECO_PART=skew \
+	  ECO_SOURCE=5_4_vt ECO_TARGET=5_5_skew $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
+
+$(TOP_BUILD)/.eco_hold.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
+$(TOP_BUILD)/.eco_hold.sum: $(TOP_BUILD)/5_5_skew.odb $(ECO_INPUTS)
+$(TOP_BUILD)/5_6_hold.odb: $(TOP_BUILD)/.eco_hold.sum
+	$(call top_stage,$(TOP_LOGS),eco_hold,$(ECO_ENV) ECO_CORNER=fast ECO_PART=hold \
+	  ECO_SOURCE=5_5_skew ECO_TARGET=5_6_hold $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
+
+$(TOP_BUILD)/.eco_shift.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
+$(TOP_BUILD)/.eco_shift.sum: $(TOP_BUILD)/5_6_hold.odb $(ECO_INPUTS) $(SHIFT_SDC)
+$(TOP_BUILD)/5_7_shift.odb: $(TOP_BUILD)/.eco_shift.sum
+	$(call top_stage,$(TOP_LOGS),eco_shift,$(ECO_ENV) ECO_CORNER=fast ECO_PART=hold ECO_SDC=$(SHIFT_SDC) \
+	  ECO_SOURCE=5_6_hold ECO_TARGET=5_7_shift $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
+
+$(TOP_BUILD)/.eco.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
+$(TOP_BUILD)/.eco.sum: $(TOP_BUILD)/5_7_shift.odb $(ECO_INPUTS)
+$(TOP_BUILD)/5_8_eco.odb: $(TOP_BUILD)/.eco.sum
+	$(call top_stage,$(TOP_LOGS),eco,$(ECO_ENV) ECO_CORNER=slow ECO_PART=final \
+	  ECO_SOURCE=5_7_shift ECO_TARGET=5_8_eco $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
+
+# The threshold-voltage stage runs again on the repaired layout, since the
+# hold sessions judge no setup at SS.
+$(TOP_BUILD)/.vt_eco_setup.sum: $(TOP_BUILD)/5_8_eco.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) \
+	$(TOP_CONSTRAINTS)
+$(TOP_BUILD)/5_9_vt.odb: $(TOP_BUILD)/.vt_eco_setup.sum
+	$(call top_stage,$(TOP_LOGS),vt_eco_setup,$(TOP_ENV) ECO_CORNER=slow ECO_SOURCE=5_8_eco \
+	  ECO_TARGET=5_9_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
+
+$(TOP_BUILD)/.vt_eco_hold.sum: $(TOP_BUILD)/5_9_vt.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) \
+	$(TOP_CONSTRAINTS)
+$(TOP_BUILD)/5_10_vt.odb: $(TOP_BUILD)/.vt_eco_hold.sum
+	$(call top_stage,$(TOP_LOGS),vt_eco_hold,$(TOP_ENV) ECO_CORNER=fast ECO_SOURCE=5_9_vt \
+	  ECO_TARGET=5_10_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
+
+TOP_ROUTED := 5_10_vt
 $(TOP_BUILD)/.fill.sum: $(TOP_BUILD)/$(TOP_ROUTED).odb flow/lib/fill.tcl $(TOP_LIBRARY)
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/.fill.sum
 	$(call top_stage,$(TOP_LOGS),fill,$(TOP_ENV) FILL_SOURCE=$(TOP_ROUTED) $(TOP_OPENROAD) flow/lib/fill.tcl)
@@ -228,13 +251,14 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/.gds.sum
 # REPORTS
 # Placement is reported at SS with ideal clocks, later stages at each corner
 # in a session of its own, SS first because it extracts the routed stages.
+# The detailed route is reported as the final layout only: until the
+# threshold-voltage stage renames them, the tree's sampler tap nets carry
+# escapes that a SPEF cannot give back.
 $(TOP_BUILD)/.report_3_place.sum: $(TOP_BUILD)/3_place.odb
 $(TOP_BUILD)/.report_4_cts.sum: $(TOP_BUILD)/4_cts.odb
 $(TOP_BUILD)/.report_5_1_grt.sum: $(TOP_BUILD)/5_1_grt.odb
-$(TOP_BUILD)/.report_5_route.sum: $(TOP_BUILD)/5_route.odb
-$(TOP_BUILD)/.report_5_2_eco.sum: $(TOP_BUILD)/5_2_eco.odb
 $(TOP_BUILD)/.report_final.sum: $(TOP_BUILD)/final.odb
-$(foreach stage,3_place 4_cts 5_1_grt 5_route 5_2_eco final,$(TOP_BUILD)/.report_$(stage).sum): \
+$(foreach stage,3_place 4_cts 5_1_grt final,$(TOP_BUILD)/.report_$(stage).sum): \
 	flow/lib/top_report.tcl flow/lib/scan.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS)
 report_corners = $(if $(filter 3_place,$(1)),slow,slow fast typical)
 $(TOP_BUILD)/reports/%.txt: $(TOP_BUILD)/.report_%.sum
