@@ -24,7 +24,7 @@ test or run that covers it. The result column gives the outcome of the named tes
        an ``axi_clk`` edge, so a master on the wrong phase counted a handshake twice.
      - ``axi_aclken`` leaves from a flop, high in the core cycle that ends on an
        ``axi_clk`` rising edge. The master runs on ``core_clk`` with it as enable.
-     - bench AXI master driven only by ``axi_aclken`` in every run (``test=reset`` checks its alternation after each reset); SDC times ``axi_*`` against ``axi_clk``
+     - bench AXI master driven only by ``axi_aclken`` in every functional run (``test=reset`` checks its alternation after each reset, and then handshakes at every ``core_clk`` edge in ``scan_mode``, where the clock mux gives the register block ``core_clk``); SDC times ``axi_*`` against ``axi_clk``
      - passes in every bench run
 
    * - R2

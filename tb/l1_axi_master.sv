@@ -26,6 +26,7 @@ module l1_axi_master (
   bit armed = 0;                    // set once the first reset has acted
   int ready_percent = 100;          // chance of BREADY and RREADY at each axi_clk edge
   real output_delay_ns = 0.1;
+  bit core_rate = 0;                // every core_clk edge is an axi_clk edge, as in scan_mode
   bit next_awvalid = 0;
   bit next_wvalid = 0;
   bit next_arvalid = 0;
@@ -84,7 +85,8 @@ module l1_axi_master (
 
   // PIN PROTOCOL
   // R1: handshakes are judged and outputs change only at edges that end a
-  // cycle with axi_aclken high. A reset pin drops the transfers at once.
+  // cycle with axi_aclken high, or at every edge with core_rate. A reset pin
+  // drops the transfers at once.
   always @(posedge core_clk) begin
     if (!rst_core_n || !rst_axi_n) begin
       if (write_active) begin
@@ -102,7 +104,7 @@ module l1_axi_master (
       next_arvalid = 0;
       next_bready = 0;
       next_rready = 0;
-    end else if (armed && axi_aclken) begin
+    end else if (armed && (axi_aclken || core_rate)) begin
       edge_count++;
 
       if (axi_awvalid && axi_awready) begin

@@ -6,6 +6,8 @@ module tillite_l1_tb;
 
   localparam int SETTLE_CYCLES = 10;           // last fill beat to the last write in its bank
   localparam int STALL_LIMIT = 20000;
+  localparam int SWEEP_SETS = 64;
+  localparam int SCAN_ACCESS_LIMIT = 40;       // core_clk cycles for one register access in scan_mode
 
   typedef enum int {
     TRAFFIC_NONE,
@@ -808,6 +810,11 @@ module tillite_l1_tb;
         else
           index = 4 + index - 94;
         tag = rich_tags[index] ^ {19'h0, 6'(set)};
+        // Tag 8 differs from tag 0 in one partial-tag bit, a different bit in
+        // each sampled set, so a sampler that loses any bit of the partial tag
+        // counts reuses between the two lines.
+        if (index == 8)
+          tag ^= 25'd1 << ((set / 2) % 15);
         item.op = $urandom_range(99, 0) < 90 ? OP_LOAD : OP_LOAD_NO_ALLOCATE;
         item.address = line_address(bank, set, tag, $urandom_range(3, 0));
         item.gap = 1;
@@ -1343,15 +1350,17 @@ module tillite_l1_tb;
     end
   endtask
 
+  // A reset pin in scan_mode bypasses its synchronizer and acts two cycles
+  // sooner, so its rise is recorded two cycles early for the reset windows.
   task automatic raise_pins(bit core, bit axi_pin);
     if (core) begin
       rst_core_n = 1'b1;
-      core_rise_cycle = cycle;
+      core_rise_cycle = scan_mode ? cycle - 2 : cycle;
       l2.pause = 0;
     end
     if (axi_pin) begin
       rst_axi_n = 1'b1;
-      axi_rise_cycle = cycle;
+      axi_rise_cycle = scan_mode ? cycle - 2 : cycle;
     end
   endtask
 
@@ -1365,7 +1374,9 @@ module tillite_l1_tb;
   endtask
 
   // Requests presented in the first cycle after a core reset are held until the
-  // sweep ends, which must be within 80 cycles of the pin rising.
+  // sweep ends, which must be within 80 cycles of the pin rising. The sweep
+  // writes the 64 sets of the single-port tag macros one by one after the
+  // reset ends, so a port that opens sooner has skipped part of it.
   task automatic check_ready_after_core_reset(int labels[4]);
     longint start = core_rise_cycle;
     for (int port = 0; port < 4; port++) begin
@@ -1378,6 +1389,9 @@ module tillite_l1_tb;
       else if (label_sent[labels[port]] <= start + 3)
         fail($sformatf("req%0d accepted %0d cycles after the core reset pin rose, before the reset ended", port,
                        label_sent[labels[port]] - start));
+      else if (label_sent[labels[port]] < start + 3 + SWEEP_SETS)
+        fail($sformatf("req%0d accepted %0d cycles after the core reset pin rose, before a sweep of the %0d sets could end",
+                       port, label_sent[labels[port]] - start, SWEEP_SETS));
     end
   endtask
 
@@ -2819,6 +2833,14 @@ module tillite_l1_tb;
         register_read(REG_PD_OVERRIDE, value);
         if (value[3:0] !== 4'h4)
           fail($sformatf("first PD_OVERRIDE read after a reset returned 0x%h", value[3:0]));
+        if (core) begin
+          bit opened = 0;
+          register_read(REG_STATUS, value);
+          foreach (labels[port])
+            opened |= label_sent.exists(labels[port]);
+          if (value[0] !== 1'b0 && !opened)
+            fail("STATUS.init_done read 1 after a core reset while every request port was still closed");
+        end
       end
       if (core)
         check_ready_after_core_reset(labels);
@@ -2858,6 +2880,14 @@ module tillite_l1_tb;
       fail($sformatf("DROPPED0 fell from %0d to %0d across an AXI reset", dropped_before, dropped_after));
     if (responses_in_axi_reset == 0)
       fail("no cache response while the AXI reset pin was low");
+  endtask
+
+  // A core reset that falls in the middle of the init sweep starts it again.
+  task automatic reset_during_sweep();
+    pulse_reset(1, 0);
+    cycles($urandom_range(40, 8));
+    pulse_reset(1, 0);
+    first_cycle_accesses(1);
   endtask
 
   task automatic staggered_resets();
@@ -2900,6 +2930,91 @@ module tillite_l1_tb;
     first_cycle_accesses(core);
   endtask
 
+  // SCAN MODE
+  // In scan_mode the test clock mux clocks the register block from core_clk,
+  // so the master handshakes at every core_clk edge. The mode changes only
+  // while both resets act, when the divided clock is held low. Each access
+  // has a time limit, because a block without a clock never answers. Only
+  // CTRL and PD_OVERRIDE are read, since the read mux of the core registers
+  // keeps the phase of the divided clock.
+  bit scan_access_done = 0;
+  bit scan_access_completed = 0;
+  logic [31:0] scan_access_value = '0;
+
+  task automatic scan_register_access(bit write, logic [7:0] address, logic [31:0] data);
+    longint start = cycle;
+    string kind = "read";
+    if (write)
+      kind = "write";
+    scan_access_done = 0;
+    fork
+      begin
+        if (write)
+          axi.write(address, data, $urandom_range(2, 0), 4'hF, scan_access_completed);
+        else
+          axi.read(address, scan_access_value, scan_access_completed);
+        scan_access_done = 1;
+      end
+    join_none
+    while (!scan_access_done && cycle - start < SCAN_ACCESS_LIMIT)
+      @(negedge core_clk);
+    if (!scan_access_done || !scan_access_completed) begin
+      fail($sformatf("scan_mode: %s of 0x%02h not answered within %0d core_clk cycles, so the register block is not clocked from core_clk",
+                     kind, address, SCAN_ACCESS_LIMIT));
+      finish_bench();
+      return;
+    end
+    if (write)
+      model.register_write(address, data);
+  endtask
+
+  task automatic scan_register_check(logic [7:0] address);
+    logic [31:0] expected;
+    logic [31:0] mask;
+    scan_register_access(0, address, '0);
+    model.register_expectation(address, 0, 1, expected, mask);
+    if (!finished && (scan_access_value & mask) !== (expected & mask))
+      fail($sformatf("scan_mode: register 0x%02h reads 0x%08h, expected 0x%08h under mask 0x%08h", address,
+                     scan_access_value, expected, mask));
+  endtask
+
+  task automatic scan_mode_registers();
+    bit all_ready = 0;
+    longint start;
+    quiesce_l2_for_reset();
+    @(negedge core_clk);
+    drop_pins(1, 1);
+    #(period_ns * (RESET_MIN_CYCLES / 2) * 1ns);
+    scan_mode = 1'b1;
+    axi.core_rate = 1;
+    #(period_ns * (RESET_MIN_CYCLES / 2) * 1ns);
+    raise_pins(1, 1);
+
+    start = cycle;
+    while (!all_ready && cycle < start + INIT_MAX_CYCLES + 4) begin
+      @(negedge core_clk);
+      all_ready = req_ready[0] === 1'b1 && req_ready[1] === 1'b1 && req_ready[2] === 1'b1 && req_ready[3] === 1'b1;
+    end
+    if (!all_ready)
+      fail($sformatf("scan_mode: request ports not ready %0d cycles after reset", INIT_MAX_CYCLES));
+    scan_register_check(REG_PD_OVERRIDE);
+    scan_register_check(REG_CTRL);
+    scan_register_access(1, REG_PD_OVERRIDE, 32'($urandom_range(15, 5)) | ({$urandom()} & 32'hFFFF_FFF0));
+    scan_register_access(1, REG_CTRL, 32'h2);
+    scan_register_check(REG_PD_OVERRIDE);
+    scan_register_check(REG_CTRL);
+
+    // back to functional mode through another reset
+    @(negedge core_clk);
+    drop_pins(1, 1);
+    #(period_ns * (RESET_MIN_CYCLES / 2) * 1ns);
+    scan_mode = 1'b0;
+    axi.core_rate = 0;
+    #(period_ns * (RESET_MIN_CYCLES / 2) * 1ns);
+    raise_pins(1, 1);
+    wait_ready_after_reset();
+  endtask
+
   task automatic test_reset();
     exact_mode = 1;
     gate_level = 1;
@@ -2922,6 +3037,8 @@ module tillite_l1_tb;
     cycles(300);
     core_reset_in_traffic(1);
     cycles(200);
+    reset_during_sweep();
+    cycles(200);
     staggered_resets();
     for (int offset = 0; offset < 10; offset++)
       for (int kind = 0; kind < 4; kind++) begin
@@ -2930,6 +3047,8 @@ module tillite_l1_tb;
       end
     cycles(200);
     stop_traffic();
+    wait_idle();
+    scan_mode_registers();
   endtask
 
   // SAMPLER AND DISTANCE SEARCH
@@ -3019,6 +3138,7 @@ module tillite_l1_tb;
     model.sampler_mode = SAMPLER_IN_ORDER;
     foreach (rich_tags[index])
       rich_tags[index] = fresh_tag();
+    rich_tags[8] = rich_tags[0];
     rich_tags[9] = {~rich_tags[0][24:15], rich_tags[0][14:0]};
     owner[0] = 0;
     owner[1] = -1;
