@@ -236,7 +236,16 @@ $(TOP_BUILD)/5_10_vt.odb: $(TOP_BUILD)/.vt_eco_hold.sum
 	$(call top_stage,$(TOP_LOGS),vt_eco_hold,$(TOP_ENV) ECO_CORNER=fast ECO_SOURCE=5_9_vt \
 	  ECO_TARGET=5_10_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
 
-TOP_ROUTED := 5_10_vt
+# Port registers that still come late lie far from their clock leaf: each
+# moves beside a clock driver at the mean, and its nets are routed again.
+$(TOP_BUILD)/.port_move.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
+$(TOP_BUILD)/.port_move.sum: $(TOP_BUILD)/5_10_vt.odb flow/lib/top_port_move.tcl flow/$(TOP)/port_skew.tcl \
+	flow/$(TOP)/route.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS)
+$(TOP_BUILD)/5_11_move.odb: $(TOP_BUILD)/.port_move.sum
+	$(call top_stage,$(TOP_LOGS),port_move,$(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) ECO_SPEF=5_9_vt \
+	  ECO_SOURCE=5_10_vt ECO_TARGET=5_11_move $(ROUTE_OPENROAD) flow/lib/top_port_move.tcl)
+
+TOP_ROUTED := 5_11_move
 $(TOP_BUILD)/.fill.sum: $(TOP_BUILD)/$(TOP_ROUTED).odb flow/lib/fill.tcl $(TOP_LIBRARY)
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/.fill.sum
 	$(call top_stage,$(TOP_LOGS),fill,$(TOP_ENV) FILL_SOURCE=$(TOP_ROUTED) $(TOP_OPENROAD) flow/lib/fill.tcl)
