@@ -184,9 +184,14 @@ read against the requirements in the same way. The findings and their fixes:
      - One budget file (``sdc/l1_bank_budget.tcl``) sets the partition's drive,
        load and times. The top puts a buffer beside every partition pin and a
        repeater in the channel on every net that runs over both bank rows.
-     - ``scripts/flat_timing`` at SS setup and FF hold with every driver annotated
-     - top route 3: -76 ps at SS (a scan link between banks), -7 ps at FF,
-       1,674 drivers without parasitics; fails (-178, -50 and 515 before)
+     - ``scripts/flat_timing`` at SS setup and FF hold with every loaded driver annotated
+     - top route 3: +0.8 ps at SS and -13 ps at FF, once the port delays count
+       from the top's own register mean and the scan links are held at 0 as in
+       the functional sign-off (-76 ps and -7 ps before); every driver with a
+       load annotated, 1,674 drivers of nets that reach no other pin counted
+       apart (-178 ps, -50 ps and 515 drivers on top route 2). Top route 4 with
+       bank run 6: setup -2.0 ps at SS into a landing slot's clock-gate enable,
+       hold +2 ps at FF; fails
    * - C3
      - serious
      - 53.1% at floorplan became 55.4% routed after scan swap, tree, repair and
@@ -214,7 +219,11 @@ read against the requirements in the same way. The findings and their fixes:
      - sign-off slack in both modes at every corner
      - top route 3: setup passes everywhere; hold -12.9 ps at FF and -14.2 ps
        at FF in the shift mode on a few input paths, not repaired after the
-       detailed route
+       detailed route. Top route 4 repairs hold after the detailed route in
+       both modes at FF, balances the port registers' clocks at SS and moves a
+       late port register beside its clock: hold +2.4 ps at FF, -0.9 ps in the
+       shift mode on 3 endpoints, port skew 45.7 ps against 50
+       (runs/tillite_l1_route_4.rst)
    * - C6
      - serious
      - The top's detailed route was ended by a pass limit.
@@ -230,4 +239,8 @@ read against the requirements in the same way. The findings and their fixes:
      - top ``ir`` check on both rails; the 3% per rail target with the
        partition's share
      - top route 3: both rails analysed, the banks' power drawn at their pins;
-       VDD 10.4%, VSS 9.7% at the banks; fails
+       VDD 10.4%, VSS 9.7% at the banks; fails. The analysis put each bank's
+       current at the centre of each of its 33 strap rectangles, beside single
+       vias. With the straps written as 25 segments each, top route 4's
+       sign-off reads 1.48% on VDD and 1.65% on VSS and passes; with the
+       partition's 0.60% and 0.62%, 2.08% and 2.27% per rail against 3%

@@ -176,6 +176,28 @@ standard-cell area without macros and taps.
      - 7,219
      - `tillite_l1 third route <tillite_l1_route_3.rst>`_
 
+   * - 16
+     - l1_bank
+     - whole sign-off run of the fifth run's layout with the current bench
+     - +18.4
+     - 0
+     - +7.7
+     - 0
+     - 0 router markers, deck pass
+     - 2,968
+     - `l1_bank fifth sign-off run <l1_bank_signoff_5.rst>`_ (same layout)
+
+   * - 17
+     - tillite_l1
+     - segmented partition supply pins; routed again; ECO round (port-register clocks, hold in both modes, slew), port-register move; whole sign-off run
+     - +6.7
+     - 0
+     - +2.4 (shift mode -0.9)
+     - 0
+     - 0 router markers; routing, DRC and LVS pass
+     - 7,275
+     - `tillite_l1 fourth route <tillite_l1_route_4.rst>`_
+
 The cell counts at each synthesis and the choice of the response queue depth
 are in `cell counts <cell_counts.rst>`_.
 

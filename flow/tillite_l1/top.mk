@@ -245,7 +245,38 @@ $(TOP_BUILD)/5_11_move.odb: $(TOP_BUILD)/.port_move.sum
 	$(call top_stage,$(TOP_LOGS),port_move,$(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) ECO_SPEF=5_9_vt \
 	  ECO_SOURCE=5_10_vt ECO_TARGET=5_11_move $(ROUTE_OPENROAD) flow/lib/top_port_move.tcl)
 
-TOP_ROUTED := 5_11_move
+# SECOND ECO ROUND
+# The first round's repairs ran on placement estimates for the nets that it
+# made, and its sign-off read 112 pins over the slew limit on long nets
+# through the channels and 0.9 ps of hold in the shift mode. The threshold
+# stage extracts the moved layout, and the ECO sessions repair the shift
+# mode's hold at FF and slew at SS on that extraction, and route again.
+$(TOP_BUILD)/.vt_round_setup.sum: $(TOP_BUILD)/5_11_move.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) \
+	$(TOP_CONSTRAINTS)
+$(TOP_BUILD)/5_12_vt.odb: $(TOP_BUILD)/.vt_round_setup.sum
+	$(call top_stage,$(TOP_LOGS),vt_round_setup,$(TOP_ENV) ECO_CORNER=slow ECO_SOURCE=5_11_move \
+	  ECO_TARGET=5_12_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
+
+$(TOP_BUILD)/.vt_round_hold.sum: $(TOP_BUILD)/5_12_vt.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) \
+	$(TOP_CONSTRAINTS)
+$(TOP_BUILD)/5_13_vt.odb: $(TOP_BUILD)/.vt_round_hold.sum
+	$(call top_stage,$(TOP_LOGS),vt_round_hold,$(TOP_ENV) ECO_CORNER=fast ECO_SOURCE=5_12_vt \
+	  ECO_TARGET=5_13_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
+
+ROUND_ENV := $(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) ECO_SPEF=5_12_vt
+$(TOP_BUILD)/.round_shift.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
+$(TOP_BUILD)/.round_shift.sum: $(TOP_BUILD)/5_13_vt.odb $(ECO_INPUTS) $(SHIFT_SDC)
+$(TOP_BUILD)/5_14_shift.odb: $(TOP_BUILD)/.round_shift.sum
+	$(call top_stage,$(TOP_LOGS),round_shift,$(ROUND_ENV) ECO_CORNER=fast ECO_PART=hold \
+	  ECO_SDC=$(SHIFT_SDC) ECO_SOURCE=5_13_vt ECO_TARGET=5_14_shift $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
+
+$(TOP_BUILD)/.round_eco.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
+$(TOP_BUILD)/.round_eco.sum: $(TOP_BUILD)/5_14_shift.odb $(ECO_INPUTS)
+$(TOP_BUILD)/5_15_eco.odb: $(TOP_BUILD)/.round_eco.sum
+	$(call top_stage,$(TOP_LOGS),round_eco,$(ROUND_ENV) ECO_CORNER=slow ECO_PART=final \
+	  ECO_SOURCE=5_14_shift ECO_TARGET=5_15_eco $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
+
+TOP_ROUTED := 5_15_eco
 $(TOP_BUILD)/.fill.sum: $(TOP_BUILD)/$(TOP_ROUTED).odb flow/lib/fill.tcl $(TOP_LIBRARY)
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/.fill.sum
 	$(call top_stage,$(TOP_LOGS),fill,$(TOP_ENV) FILL_SOURCE=$(TOP_ROUTED) $(TOP_OPENROAD) flow/lib/fill.tcl)

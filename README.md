@@ -9,85 +9,92 @@ four times under the top level `tillite_l1`.
 
 The design is **not signed off**. The partition `l1_bank` is signed off at its
 own level: its whole sign-off run ends in SIGNOFF PASS at 53.0% utilization
-and a 28,062 um2 outline (bank run 5). The top was laid out again from the
-response data flow, with a buffer at every partition pin, and routed without
-a pass limit to no marker in 1 h 44 min (top route 3). Its whole sign-off run,
-in three parts, passes routing, DRC, LVS, setup in every mode and corner and
-every logic check, and misses hold by up to 14.2 ps on a few input paths,
-port skew on one reset copy, slew on 289 pins and IR drop (10.4% at the banks'
-supply pins against the top's 2.0% share). Flat timing misses. The status of
-each target is below.
+and a 28,062 um2 outline (bank run 6, the layout of bank run 5 with the
+current bench). The top (top route 4) is routed to no marker, repaired by
+scripted ECO stages after the detailed route, and its whole sign-off run
+passes every check but two: slew, with 112 pins over the 320 ps limit at SS on
+27 long nets, and hold in the shift mode at FF, -0.9 ps on three endpoints.
+Setup, functional hold, port skew, clock slew, IR drop (1.48% and 1.65%
+against the top's 2.0% share), routing, DRC and LVS pass. Flat timing across
+both levels mirrors the top's own figures. The status of each target is below.
 
-![tillite_l1 routed](runs/pictures/tillite_l1_final_route3.png)
+![tillite_l1 routed, top route 3](runs/pictures/tillite_l1_final_route3.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column (runs/index.rst lists
 every run). Bank run 5 is the fifth whole sign-off run of `l1_bank`, made with
-the flow and RTL of commit 06122be. Top route 3 (runs/tillite_l1_route_3.rst)
-was built with the RTL and flow of commit ab066fa and signed off with its
-configuration; top route 2 (runs/tillite_l1_route_2.rst) is the layout before.
+the flow and RTL of commit 06122be; bank run 6 signs off the same layout with
+the bench of commit ce9e478. Top route 4 (runs/tillite_l1_route_4.rst) was
+built with the flow of commit fc1e27e and signed off with its configuration;
+top route 3 (runs/tillite_l1_route_3.rst) is the layout before. The flow at
+the commit of this README adds a second ECO round after top route 4, which is
+not yet signed off.
 
 | target (requirements) | measured | source | status |
 |---|---|---|---|
 | load-hit latency at most 6 cycles to every bank | 6 to each bank, on RTL and on the final netlists of both levels together | bench `test=latency` under signoff and `make latency_table` (`handoff/latency.rst`), top route 3 with bank run 5 | met |
-| four hits per cycle, 128 B per cycle | 128 B per cycle | bench `test=workload` under signoff (commit 4dce35c) | met |
-| 1.0 GHz at SS with 5% OCV, setup, partition | +18.4 ps | bank run 5 | met |
-| hold at FF, partition | +7.7 ps | bank run 5 | met |
-| 1.0 GHz at SS, top | +9.5 ps; setup passes in both modes at every corner | top route 3, sign-off | met |
-| hold at FF, top | -12.9 ps (6 endpoints) in the functional mode, -14.2 ps (10 endpoints) in the shift mode, -4.0 ps output hold on `axi_bvalid`; +2.4 ps at SS | top route 3, sign-off | open |
-| flat timing across both levels | setup -76 ps at SS (a scan link between banks, which the functional sign-off holds at 0), hold -7 ps at FF; 1,674 drivers without parasitics | `scripts/flat_timing`, top route 3 with bank run 5 | open |
-| scan shift through every chain on the final netlists | top: 8 chains of 2,911 to 2,916 flops, clean; partition: 8 chains, clean | `scripts/scan_shift`, top route 3, bank run 4 | met |
+| four hits per cycle, 128 B per cycle | 128 B per cycle | bench `test=workload` under signoff, top route 4 | met |
+| 1.0 GHz at SS with 5% OCV, setup, partition | +18.4 ps | bank runs 5 and 6 | met |
+| hold at FF, partition | +7.7 ps | bank runs 5 and 6 | met |
+| 1.0 GHz at SS, top | +6.7 ps; setup passes in both modes at every corner | top route 4, sign-off | met |
+| hold at FF, top | +2.4 ps in the functional mode (output hold on `axi_bvalid`); -0.9 ps in the shift mode on 3 endpoints (`axi_bready` into `u_axi.response_valid_q`) | top route 4, sign-off | open |
+| port skew and clock slew, top | 45.7 ps at SS against 50 (0 of 3,136 port registers over); clock pin slew 52.7 ps at TT against 60 | top route 4, sign-off | met |
+| slew, top | 112 pins over 320 ps at SS on 27 nets, worst 504 ps | top route 4, sign-off | open |
+| flat timing across both levels | setup -2.0 ps at SS (`u_bank3/brsp_valid_reg` into a landing slot's clock-gate enable, +6.7 ps in the top's own run), hold +2 ps at FF; every loaded driver annotated | `scripts/flat_timing`, top route 4 with bank run 6 | open |
+| scan shift through every chain on the final netlists | top: 8 chains of 2,911 to 2,916 flops, clean; partition: 8 chains, clean | `scripts/scan_shift`, top route 4, bank run 4 | met |
 | no control output unknown after reset (four-state) | 0 unknown in each of three reset sequences, RTL and both synthesized netlists | `scripts/reset_xcheck` | met |
 | partition utilization 53% | 53.0% routed, spare cells counted | bank run 5 | met |
-| plain channels at most 12 um | 11.544 um and 11.520 um | top floorplan, top route 3 | met |
-| SLVT at most 35% of cells at each level | 4.4% bank, 9.3% top (4,135 of 44,634 cells) on the final netlists | `scripts/vt_share`, bank run 5, top route 3 | met |
-| static IR drop at most 3% per rail (partition share 1.0%, top 2.0%) | partition 0.62% (VSS), 0.60% (VDD); top 10.4% (VDD) and 9.7% (VSS) at the banks' supply pins | bank run 5, top route 3 | partition met, top open |
+| plain channels at most 12 um | 11.544 um and 11.520 um | top floorplan, top route 4 | met |
+| SLVT at most 35% of cells at each level | 4.4% bank, 9.2% top (4,129 of 45,120 cells) on the final netlists | `scripts/vt_share`, bank run 5, top route 4 | met |
+| static IR drop at most 3% per rail (partition share 1.0%, top 2.0%) | partition 0.60% (VDD) and 0.62% (VSS); top 1.48% (VDD, at `u_bank2`) and 1.65% (VSS); 2.08% and 2.27% per rail | bank run 5, top route 4 | met |
 | 50 SRAM macros | 32 + 16 + 2 | RTL and both floorplans | met |
-| about 95,000 cells (20,000 a partition, 15,000 top) | 15,598 a partition and 28,164 top synthesized; 19,845 a partition and 44,634 top routed (124,014) | flow synthesis, bank run 5, top route 3 | recorded, not padded |
-| DRC and LVS, partition | pass | bank run 5 | met |
-| DRC and LVS, top | pass (DRC on 384 of 1,920 windows); routing check clean | top route 3, sign-off | met |
-| both levels sign off flat | bank SIGNOFF PASS, recorded in `runs/signoff.csv`; top not passing (hold, clocks, electrical, IR) | bank run 5, top route 3 | partition met, top open |
+| about 95,000 cells (20,000 a partition, 15,000 top) | 15,598 a partition and 29,173 top synthesized; 19,845 a partition and 45,120 top placed (124,500) | sign-off figures synth_cells and placed_cells, bank run 5, top route 4 | recorded, not padded |
+| DRC and LVS, partition | pass | bank runs 5 and 6 | met |
+| DRC and LVS, top | pass; routing check clean | top route 4, sign-off | met |
+| both levels sign off flat | bank SIGNOFF PASS, recorded in `runs/signoff.csv`; top SIGNOFF FAIL on slew and shift-mode hold only | bank run 6, top route 4 | partition met, top open |
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- IR drop at the top: 10.4% on VDD and 9.7% on VSS, both at the banks' supply
-  pins, against the top's 2.0% share. Each bank draws its own run's power at
-  its M5 pins, and the top feeds those only through M7 straps over the pins
-  and M6 stripes on one reserved track in thirty. The top's grid over the banks
-  is the next design step.
-- Hold at the top: -12.9 ps at FF in the functional mode on six endpoints
-  (scan inputs and request inputs into their first flops), -14.2 ps at FF in
-  the shift mode on ten (AXI ready inputs), -4.0 ps of output hold on
-  `axi_bvalid`. Hold is repaired after the tree in both modes, but nothing
-  repairs it after the detailed route in the committed flow; `make top_eco`
-  exists and was not run on this layout.
-- Port skew: `u_reset.g_unit_copy[12]` is clocked 69 ps after the register
-  mean at SS (limit 50 ps); 95 of 3,136 port registers are over at SS.
-- Electrical: 289 pins over the 320 ps slew limit at SS, worst 621 ps; not
-  read further.
-- Flat timing: -76 ps of setup at SS on a scan link between the banks' chains,
-  which the functional sign-off holds at 0 at the bank pins and the flat script
-  does not; -36.8 ps on `fill_data` into its first flops; -7 ps of hold at FF
-  on the fill bus into `u_bank3`'s fill buffer; 1,674 drivers without
-  parasitics.
-- The routed stage's own report stops on the SPEF that it writes, because the
-  sampler taps' escaped names reach it before the SLVT stage renames them.
-- `runs/signoff.csv` holds the partition's row; the top's is written from its
-  first passing whole run.
-- The top is 28,164 cells at synthesis against the requirements' 15,000,
+- Slew at the top: 112 pins over the 320 ps limit at SS on 27 nets, worst
+  504 ps. Most are single-load nets from the channel repeaters to the landing
+  buffers and bank pin buffers, routed long on the lower layers through the
+  channels, and the D and Q nets of the reset copy that the move stage put
+  beside its clock. The first ECO round repaired slew on placement estimates
+  for the nets that it made; the second round repairs it on the extraction of
+  the moved layout.
+- Hold in the shift mode at FF: -0.9 ps on three endpoints (`axi_bready` into
+  the register block's first flops).
+- Flat timing on top route 4: -2.0 ps of setup at SS from `u_bank3`'s
+  response valid flop into the clock-gate enable of a landing slot, a path
+  that reads +6.7 ps at the top with the bank's timing view; hold passes at
+  SS and FF. On top route 3 the script read the top's own input hold miss.
+- The routed stage's own report is not made: the sampler taps' escaped names
+  reach its SPEF before the SLVT stage renames them, so the final report
+  stands in.
+- The top's picture above is of top route 3: the final report's picture of
+  route 4 came out blank and is to be made again.
+- The top is 29,173 cells at synthesis against the requirements' 15,000,
   because the landing buffers, output buffers and fill bus that the plan fixes
   hold about 6,200 flops. The partition is 15,598 against 20,000 at the chosen
   `RESP_QUEUE_DEPTH` of 5. Neither is padded or cut.
 - The locked limits set `cells` to 40,000 for the partition and 30,000 for the
   top, twice the requirements' size estimates; they are kept as locked.
-- Mutants that survive the benches: the AND of the banks' init flags stuck at
-  1 and the clock mux's test select stuck at 0 at the top, and five in the
-  bank's RTL (resets in `lookup_init` and `fill_allocate`, a sample tag bit,
-  two protection update enables). They pass the mutant check's bars and have
-  no test of their own yet.
+- Mutants that survive the benches: five, none observable at the pins. The AND
+  of the banks' init flags stuck at 1 (the samplers' clears end on the same
+  edge as the banks' sweeps after every reset); `lookup_init` and
+  `fill_allocate` without their resets (the sweep and beat 0 set them again
+  before any use); two protection clock-gate enables stuck on (the flops then
+  reload their own value). The clock mux's test select and a sample tag bit
+  are now caught by `test=reset` and `test=sampler_light`.
+- In `scan_mode` a read of a core_clk register such as `STATUS` at the full
+  core rate returns stale data, because its read mux keeps the divided clock's
+  phase. The interface defines AXI use only through `axi_aclken` in the
+  functional mode.
+- The bank's tree keeps eight leaf buffers with no load, from the macro clock
+  pins that leave the net before the tree is built.
 - `make signoff` has not yet been run from a clean checkout; the runs above
   were made stage by stage with the committed flow.
 
