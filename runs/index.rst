@@ -198,6 +198,17 @@ standard-cell area without macros and taps.
      - 7,275
      - `tillite_l1 fourth route <tillite_l1_route_4.rst>`_
 
+   * - 18
+     - tillite_l1
+     - second ECO round on the extraction (shift-mode hold, slew), route; whole sign-off run, SIGNOFF OPEN
+     - +6.5
+     - 0
+     - +2.5 (shift mode -1.0)
+     - 0
+     - 0 router markers; routing, DRC and LVS pass
+     - 7,282
+     - `tillite_l1 fourth route <tillite_l1_route_4.rst>`_
+
 The cell counts at each synthesis and the choice of the response queue depth
 are in `cell counts <cell_counts.rst>`_.
 

@@ -154,10 +154,28 @@ The slew misses are 27 nets: single-load nets from channel repeaters to the
 landing buffers and bank pin buffers, which run long on the lower layers
 through the channels, and the D and Q nets of the moved reset copy. The first
 ECO round repaired slew on placement estimates for the nets that it made. A
-second round (commit of this record) extracts the moved layout, repairs hold
-in the shift mode at FF (18 hold buffers) and slew at SS (18 buffers on the
-27 nets) on that extraction, and routes again (2,382 s, 0 markers); its
-sign-off is the next run.
+second round extracts the moved layout, repairs hold in the shift mode at FF
+(18 hold buffers) and slew at SS (18 buffers on the 27 nets) on that
+extraction, and routes again (2,382 s, 0 markers).
+
+Second ECO round
+----------------
+
+Its whole sign-off run (flow of commit 43e510d) ends in SIGNOFF OPEN: the
+same 27 checks pass (setup +6.5 ps at SS, functional hold +2.5 ps at FF,
+port skew 45.9 ps, IR 1.48% and 1.65%, routing, DRC, LVS), and the two open
+items moved little::
+
+    slack  hold/shift/FF     -0.001002 ns, axi_bready to u_axi.response_valid_q_reg/D; 4 of 18985 endpoints miss
+    electrical slew/func/SS  89 pins over; worst g_landing[2].u_landing.g_slot[0].response_slot_q[203]_reg/D 0.4746 ns
+
+The round's hold session read +12.0 ps on that endpoint, and sign-off reads
+-1.0 ps. The ECO sessions read the SDC before the SPEF, so the port delays'
+reference pin is chosen on placement estimates, which would offset every port
+path by the reference's change in arrival; this is the likely cause and has
+not been tested. The slew misses are again long single-load nets into the
+landing slots from the channels; the buffers of the round did not shorten
+them, and their routes were not read further.
 
 Own checks
 ----------

@@ -10,13 +10,14 @@ four times under the top level `tillite_l1`.
 The design is **not signed off**. The partition `l1_bank` is signed off at its
 own level: its whole sign-off run ends in SIGNOFF PASS at 53.0% utilization
 and a 28,062 um2 outline (bank run 6, the layout of bank run 5 with the
-current bench). The top (top route 4) is routed to no marker, repaired by
-scripted ECO stages after the detailed route, and its whole sign-off run
-passes every check but two: slew, with 112 pins over the 320 ps limit at SS on
-27 long nets, and hold in the shift mode at FF, -0.9 ps on three endpoints.
-Setup, functional hold, port skew, clock slew, IR drop (1.48% and 1.65%
-against the top's 2.0% share), routing, DRC and LVS pass. Flat timing across
-both levels mirrors the top's own figures. The status of each target is below.
+current bench). The top (top route 4 with its second ECO round) is routed to
+no marker, repaired by scripted ECO stages after the detailed route, and its
+whole sign-off run ends in SIGNOFF OPEN: every check passes but two, slew
+(89 pins over the 320 ps limit at SS) and hold in the shift mode at FF
+(-1.0 ps on four endpoints). Setup, functional hold, port skew, clock slew,
+IR drop (1.48% and 1.65% against the top's 2.0% share), routing, DRC and LVS
+pass. Flat timing across both levels misses setup by 2.0 ps at SS. The status
+of each target is below.
 
 ![tillite_l1 routed, top route 3](runs/pictures/tillite_l1_final_route3.png)
 
@@ -27,9 +28,9 @@ every run). Bank run 5 is the fifth whole sign-off run of `l1_bank`, made with
 the flow and RTL of commit 06122be; bank run 6 signs off the same layout with
 the bench of commit ce9e478. Top route 4 (runs/tillite_l1_route_4.rst) was
 built with the flow of commit fc1e27e and signed off with its configuration;
-top route 3 (runs/tillite_l1_route_3.rst) is the layout before. The flow at
-the commit of this README adds a second ECO round after top route 4, which is
-not yet signed off.
+top route 3 (runs/tillite_l1_route_3.rst) is the layout before. The second
+ECO round (commit 43e510d, the flow of this README's commit) was signed off
+on its own; where its figures differ they are named "round 2".
 
 | target (requirements) | measured | source | status |
 |---|---|---|---|
@@ -37,10 +38,10 @@ not yet signed off.
 | four hits per cycle, 128 B per cycle | 128 B per cycle | bench `test=workload` under signoff, top route 4 | met |
 | 1.0 GHz at SS with 5% OCV, setup, partition | +18.4 ps | bank runs 5 and 6 | met |
 | hold at FF, partition | +7.7 ps | bank runs 5 and 6 | met |
-| 1.0 GHz at SS, top | +6.7 ps; setup passes in both modes at every corner | top route 4, sign-off | met |
-| hold at FF, top | +2.4 ps in the functional mode (output hold on `axi_bvalid`); -0.9 ps in the shift mode on 3 endpoints (`axi_bready` into `u_axi.response_valid_q`) | top route 4, sign-off | open |
+| 1.0 GHz at SS, top | +6.7 ps (round 2: +6.5 ps); setup passes in both modes at every corner | top route 4, sign-off | met |
+| hold at FF, top | +2.4 ps in the functional mode (output hold on `axi_bvalid`); -0.9 ps in the shift mode on 3 endpoints (`axi_bready` into `u_axi.response_valid_q`); round 2: +2.5 ps and -1.0 ps on 4 | top route 4, sign-off | open |
 | port skew and clock slew, top | 45.7 ps at SS against 50 (0 of 3,136 port registers over); clock pin slew 52.7 ps at TT against 60 | top route 4, sign-off | met |
-| slew, top | 112 pins over 320 ps at SS on 27 nets, worst 504 ps | top route 4, sign-off | open |
+| slew, top | 112 pins over 320 ps at SS on 27 nets, worst 504 ps; round 2: 89 pins, worst 475 ps | top route 4, sign-off | open |
 | flat timing across both levels | setup -2.0 ps at SS (`u_bank3/brsp_valid_reg` into a landing slot's clock-gate enable, +6.7 ps in the top's own run), hold +2 ps at FF; every loaded driver annotated | `scripts/flat_timing`, top route 4 with bank run 6 | open |
 | scan shift through every chain on the final netlists | top: 8 chains of 2,911 to 2,916 flops, clean; partition: 8 chains, clean | `scripts/scan_shift`, top route 4, bank run 4 | met |
 | no control output unknown after reset (four-state) | 0 unknown in each of three reset sequences, RTL and both synthesized netlists | `scripts/reset_xcheck` | met |
@@ -52,21 +53,22 @@ not yet signed off.
 | about 95,000 cells (20,000 a partition, 15,000 top) | 15,598 a partition and 29,173 top synthesized; 19,845 a partition and 45,120 top placed (124,500) | sign-off figures synth_cells and placed_cells, bank run 5, top route 4 | recorded, not padded |
 | DRC and LVS, partition | pass | bank runs 5 and 6 | met |
 | DRC and LVS, top | pass; routing check clean | top route 4, sign-off | met |
-| both levels sign off flat | bank SIGNOFF PASS, recorded in `runs/signoff.csv`; top SIGNOFF FAIL on slew and shift-mode hold only | bank run 6, top route 4 | partition met, top open |
+| both levels sign off flat | bank SIGNOFF PASS, recorded in `runs/signoff.csv`; top SIGNOFF OPEN on slew and shift-mode hold only (round 2) | bank run 6, top route 4 | partition met, top open |
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- Slew at the top: 112 pins over the 320 ps limit at SS on 27 nets, worst
-  504 ps. Most are single-load nets from the channel repeaters to the landing
-  buffers and bank pin buffers, routed long on the lower layers through the
-  channels, and the D and Q nets of the reset copy that the move stage put
-  beside its clock. The first ECO round repaired slew on placement estimates
-  for the nets that it made; the second round repairs it on the extraction of
-  the moved layout.
-- Hold in the shift mode at FF: -0.9 ps on three endpoints (`axi_bready` into
-  the register block's first flops).
+- Slew at the top: 89 pins over the 320 ps limit at SS after the second ECO
+  round (112 before it), worst 475 ps. They are long single-load nets from
+  the channel repeaters into the landing slots and bank pin buffers, routed on
+  the lower layers through the channels. Buffers placed on the extraction did
+  not shorten them; their routes were not read further.
+- Hold in the shift mode at FF: -1.0 ps on four endpoints (`axi_bready` into
+  the register block's first flops), which the ECO's own shift session read
+  at +12 ps. The ECO sessions read the SDC before the SPEF, so the port
+  delays' reference pin is chosen on placement estimates; this likely cause
+  is untested.
 - Flat timing on top route 4: -2.0 ps of setup at SS from `u_bank3`'s
   response valid flop into the clock-gate enable of a landing slot, a path
   that reads +6.7 ps at the top with the bank's timing view; hold passes at
