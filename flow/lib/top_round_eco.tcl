@@ -16,6 +16,10 @@ set target $::env(ECO_TARGET)
 #          on the sign-off constraints of one mode (ECO_SDC);
 #   route  (SS) the detailed route of every net that the sessions left
 #          without wires.
+# The fourth round adds one part, on the SPEF of its extraction stage
+# (flow/lib/top_extract.tcl), and then runs hold and route again:
+#   path   (SS) a repeater at half of the routed path of each long net still
+#          near the slew limit.
 # The edit sessions legalize their cells with every other cell locked, take
 # the wires off the nets that they changed and bring the global route up to
 # date for those nets, so that the route session has a guide for each.
@@ -112,12 +116,14 @@ set group_size 12
 set min_run_um 60.0
 set repeater_cell BUFx12f_ASAP7_75t_R
 
-# The longest straight piece of a net's routed wire: {length x0 y0 x1 y1}.
-proc longest_run {net} {
+# The straight pieces of a net's routed wire, each as {x0 y0 x1 y1} in DBU
+# between two points of one path, in the wire's order. A via is a piece of
+# no length.
+proc wire_pieces {net} {
+  set pieces {}
   set wire [$net getWire]
-  set best {0 0 0 0 0}
   if {$wire eq "NULL"} {
-    return $best
+    return $pieces
   }
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
@@ -134,13 +140,22 @@ proc longest_run {net} {
     if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
       lassign [$decoder getPoint] x y
       if {[llength $last] == 2} {
-        lassign $last px py
-        set length [expr {abs($x - $px) + abs($y - $py)}]
-        if {$length > [lindex $best 0]} {
-          set best [list $length $px $py $x $y]
-        }
+        lappend pieces [concat $last $x $y]
       }
       set last [list $x $y]
+    }
+  }
+  return $pieces
+}
+
+# The longest straight piece of a net's routed wire: {length x0 y0 x1 y1}.
+proc longest_run {net} {
+  set best {0 0 0 0 0}
+  foreach piece [wire_pieces $net] {
+    lassign $piece px py x y
+    set length [expr {abs($x - $px) + abs($y - $py)}]
+    if {$length > [lindex $best 0]} {
+      set best [list $length $px $py $x $y]
     }
   }
   return $best
@@ -149,35 +164,14 @@ proc longest_run {net} {
 # Whether any straight piece of a net's routed wire enters a bank further
 # than 1 um, past the pins on its edge.
 proc wire_over_bank {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set last {}
-  while {1} {
-    set op [$decoder next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
-        || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
-      set last {}
-    }
-    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-      lassign [$decoder getPoint] x y
-      if {[llength $last] == 2} {
-        lassign $last px py
-        foreach box $::bank_boxes {
-          lassign $box x0 y0 x1 y1
-          if {min($x, $px) < $x1 - 1000 && max($x, $px) > $x0 + 1000
-              && min($y, $py) < $y1 - 1000 && max($y, $py) > $y0 + 1000} {
-            return 1
-          }
-        }
+  foreach piece [wire_pieces $net] {
+    lassign $piece px py x y
+    foreach box $::bank_boxes {
+      lassign $box x0 y0 x1 y1
+      if {min($x, $px) < $x1 - 1000 && max($x, $px) > $x0 + 1000
+          && min($y, $py) < $y1 - 1000 && max($y, $py) > $y0 + 1000} {
+        return 1
       }
-      set last [list $x $y]
     }
   }
   return 0
@@ -252,12 +246,14 @@ proc on_bank {pin} {
   return [expr {$iterm ne "NULL" && [[[$iterm getInst] getMaster] getName] eq $::bank_macro}]
 }
 
-if {$part eq "slew"} {
-  # Sign-off holds a bank pin to no slew limit, since the partition's view
-  # states none, but the partition was closed on the input transition of its
-  # budget: here the design's limit covers bank pins too.
-  set pins [slew_violators [expr {$slew_limit * $slew_share}]]
-  puts "eco: [llength $pins] pins over [expr {$slew_limit * $slew_share}] ps"
+# The signal nets with a pin over the given slew, as a dictionary from the
+# net's name to its database net. Sign-off holds a bank pin to no slew limit,
+# since the partition's view states none, but the partition was closed on the
+# input transition of its budget: here the design's limit covers bank pins
+# too.
+proc slew_nets {limit} {
+  set pins [slew_violators $limit]
+  puts "eco: [llength $pins] pins over $limit ps"
   set nets {}
   foreach name $pins {
     set pin [get_pins -quiet $name]
@@ -271,6 +267,22 @@ if {$part eq "slew"} {
     }
   }
   puts "eco: [dict size $nets] nets"
+  return $nets
+}
+
+# The pins still over the limit after a part's edits, the first 30 by name.
+proc report_left_violators {} {
+  read_parasitics
+  set left [slew_violators $::slew_limit]
+  puts "eco: [llength $left] pins over $::slew_limit ps after the edits (new nets estimated,\
+    changed nets on their old SPEF):"
+  foreach name [lrange $left 0 29] {
+    puts "eco:   $name"
+  }
+}
+
+if {$part eq "slew"} {
+  set nets [slew_nets [expr {$slew_limit * $slew_share}]]
   set counts {pin 0 repeater 0 moved 0 over_bank 0 bank_link 0}
   dict for {name db_net} $nets {
     lassign [net_pins [get_nets $name]] driver loads
@@ -397,13 +409,7 @@ if {$part eq "slew"} {
     puts "eco: $name: [join $notes {; }]"
   }
   puts "eco: buffers added: $counts"
-  read_parasitics
-  set left [slew_violators $slew_limit]
-  puts "eco: [llength $left] pins over $slew_limit ps after the edits (new nets estimated,\
-    changed nets on their old SPEF):"
-  foreach name [lrange $left 0 29] {
-    puts "eco:   $name"
-  }
+  report_left_violators
 
   # PATHS FROM THE BANKS
   # Flat timing reads paths that leave a bank up to 9 ps worse than the top
@@ -445,6 +451,213 @@ if {$part eq "slew"} {
   set paths [find_timing_paths -path_delay max -through $bank_outputs]
   puts [format "eco: %d cells to SLVT, worst path from a bank %.1f ps" $vt_swaps \
     [get_property $paths slack]]
+}
+
+# PATH REPEATERS (FOURTH ROUND)
+# The third round's sign-off read 4 pins over the slew limit, on nets that
+# its rule passed by: net27758 ran 137 um on M3 down the column channel
+# between u_bank0 and u_bank1, in straight pieces of at most 51.8 um
+# between jogs, under the 60 um run that the rule asks (529 ps at its three
+# landing flops), and the third round's own repeater on another net drove
+# 190 um of M2 and M3 (330 ps). This part reads the routed wire as a graph,
+# follows it from the driver to the load at the end of the longest path, and
+# puts a repeater at half that path's length, in front of the loads whose
+# path passes that point. Nets over a bank, bank-to-bank scan links, nets on
+# a bank pin and wide nets are left as the third round left them.
+set min_path_um 100.0
+
+# The routed wire of a net as a graph: nodes are points {x y} (a via joins
+# the layers at one point), edges the straight pieces between them. A piece
+# that another piece meets in its middle (the router writes such a T as two
+# paths) is split there.
+proc wire_graph {net} {
+  set pieces {}
+  foreach piece [wire_pieces $net] {
+    lassign $piece px py x y
+    if {$px != $x || $py != $y} {
+      lappend pieces [list [list $px $py] [list $x $y]]
+    }
+  }
+  set points {}
+  foreach piece $pieces {
+    foreach point $piece {
+      dict set points $point 1
+    }
+  }
+  set edges {}
+  foreach piece $pieces {
+    lassign $piece a b
+    lassign $a ax ay
+    lassign $b bx by
+    # The points on the piece, ordered from a to b.
+    set on {}
+    dict for {point unused} $points {
+      lassign $point px py
+      if {($ax == $bx && $px == $ax && $py > min($ay, $by) && $py < max($ay, $by))
+          || ($ay == $by && $py == $ay && $px > min($ax, $bx) && $px < max($ax, $bx))} {
+        lappend on [list [expr {abs($px - $ax) + abs($py - $ay)}] $point]
+      }
+    }
+    set chain [list $a]
+    foreach entry [lsort -integer -index 0 $on] {
+      lappend chain [lindex $entry 1]
+    }
+    lappend chain $b
+    for {set i 1} {$i < [llength $chain]} {incr i} {
+      set p [lindex $chain [expr {$i - 1}]]
+      set q [lindex $chain $i]
+      set length [expr {abs([lindex $q 0] - [lindex $p 0]) + abs([lindex $q 1] - [lindex $p 1])}]
+      dict lappend edges $p [list $q $length]
+      dict lappend edges $q [list $p $length]
+    }
+  }
+  return $edges
+}
+
+# The graph's node nearest a point, and its distance.
+proc nearest_node {edges x y} {
+  set best {}
+  set best_distance -1
+  foreach node [dict keys $edges] {
+    set distance [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $node
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# Shortest distances and predecessors from one node (Dijkstra).
+proc wire_distances {edges start} {
+  set distance [dict create $start 0]
+  set previous [dict create]
+  set open [list $start]
+  set done [dict create]
+  while {[llength $open] > 0} {
+    set node {}
+    foreach candidate $open {
+      if {$node eq {} || [dict get $distance $candidate] < [dict get $distance $node]} {
+        set node $candidate
+      }
+    }
+    set open [lsearch -all -inline -not -exact $open $node]
+    dict set done $node 1
+    foreach edge [dict get $edges $node] {
+      lassign $edge next length
+      if {[dict exists $done $next]} {
+        continue
+      }
+      set through [expr {[dict get $distance $node] + $length}]
+      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+        if {![dict exists $distance $next]} {
+          lappend open $next
+        }
+        dict set distance $next $through
+        dict set previous $next $node
+      }
+    }
+  }
+  return [list $distance $previous]
+}
+
+if {$part eq "path"} {
+  set nets [slew_nets [expr {$slew_limit * $slew_share}]]
+  set counts {repeater 0 over_bank 0 bank_pin 0 wide 0 short 0 unread 0}
+  dict for {name db_net} $nets {
+    lassign [net_pins [get_nets $name]] driver loads
+    if {[llength $driver] == 0 || [llength $loads] == 0} {
+      puts "eco: $name has no driving cell or no load, left alone"
+      continue
+    }
+    if {[wire_over_bank $db_net]} {
+      puts "eco: $name: its wire runs over a bank, left alone"
+      dict incr counts over_bank
+      continue
+    }
+    set bank_pins [on_bank [lindex $driver 2]]
+    foreach entry $loads {
+      incr bank_pins [on_bank [lindex $entry 2]]
+    }
+    if {$bank_pins > 0} {
+      puts "eco: $name: on a bank pin, left alone"
+      dict incr counts bank_pin
+      continue
+    }
+    if {[llength $loads] > $group_size} {
+      puts "eco: $name: [llength $loads] loads, left alone"
+      dict incr counts wide
+      continue
+    }
+    set edges [wire_graph $db_net]
+    lassign $driver dx dy
+    lassign [nearest_node $edges $dx $dy] root offset
+    if {$root eq {} || $offset > [um 2.0]} {
+      puts "eco: $name: no wire at its driver, left alone"
+      dict incr counts unread
+      continue
+    }
+    lassign [wire_distances $edges $root] distance previous
+    # Each load's node on the wire and its path length from the driver.
+    set far_node {}
+    set far_length -1
+    set load_nodes {}
+    set unread 0
+    foreach entry $loads {
+      lassign $entry x y pin
+      lassign [nearest_node $edges $x $y] node offset
+      if {$offset > [um 2.0] || ![dict exists $distance $node]} {
+        set unread 1
+        break
+      }
+      lappend load_nodes [list $pin $node]
+      if {[dict get $distance $node] > $far_length} {
+        set far_length [dict get $distance $node]
+        set far_node $node
+      }
+    }
+    if {$unread} {
+      puts "eco: $name: a load is not on its wire graph, left alone"
+      dict incr counts unread
+      continue
+    }
+    if {[dbu_to_um $far_length] < $min_path_um} {
+      puts "eco: $name: longest path [format %.1f [dbu_to_um $far_length]] um, left alone"
+      dict incr counts short
+      continue
+    }
+    # The piece of the longest path that holds its middle, as the node
+    # beyond the middle; the repeater stands at the middle itself.
+    set half [expr {$far_length / 2.0}]
+    set beyond $far_node
+    while {[dict exists $previous $beyond]
+           && [dict get $distance [dict get $previous $beyond]] >= $half} {
+      set beyond [dict get $previous $beyond]
+    }
+    set before [dict get $previous $beyond]
+    set share [expr {($half - [dict get $distance $before])
+      / double([dict get $distance $beyond] - [dict get $distance $before])}]
+    set mx [expr {round([lindex $before 0] + $share * ([lindex $beyond 0] - [lindex $before 0]))}]
+    set my [expr {round([lindex $before 1] + $share * ([lindex $beyond 1] - [lindex $before 1]))}]
+    # The loads whose path runs through the node beyond the middle.
+    set behind {}
+    foreach entry $load_nodes {
+      lassign $entry pin node
+      while {$node ne $beyond && [dict exists $previous $node]} {
+        set node [dict get $previous $node]
+      }
+      if {$node eq $beyond} {
+        lappend behind $pin
+      }
+    }
+    insert_buffer -buffer_cell $repeater_cell -load_pins $behind -location [eco_location $mx $my] \
+      -buffer_name eco_path_repeater -net_name eco_path_repeater_net
+    dict incr counts repeater
+    puts [format "eco: %s: repeater at (%.1f, %.1f), half of a %.1f um path, %d of %d loads behind it" \
+      $name [dbu_to_um $mx] [dbu_to_um $my] [dbu_to_um $far_length] [llength $behind] [llength $loads]]
+  }
+  puts "eco: path repeaters: $counts"
+  report_left_violators
 }
 
 # HOLD

@@ -330,7 +330,49 @@ $(TOP_BUILD)/5_21_route.odb: $(TOP_BUILD)/.third_route.sum
 	  $(ROUTE_OPENROAD) flow/lib/top_round_eco.tcl && break; \
 	  test $$attempt -lt 3 && test -s $(TOP_BUILD)/5_21_route.unroute || exit 1; done)
 
-TOP_ROUTED := 5_21_route
+# FOURTH ECO ROUND
+# The third round's sign-off read 4 pins over the slew limit: three landing
+# flops at 529 ps on net27758, whose 137 um down the column channel came in
+# pieces shorter than the third round's 60 um run, and wire20586/A at 330 ps,
+# on a net that one of that round's repeaters made and that the round judged
+# by its placement estimate. The extraction stage extracts the third round's
+# route; the path session puts a repeater at half of each long net's routed
+# path (flow/lib/top_round_eco.tcl, part path), the hold sessions check both
+# modes at FF, and the last one routes.
+FOURTH_ENV := $(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) ECO_SPEF=5_22_rc
+$(TOP_BUILD)/.fourth_rc.sum: $(TOP_BUILD)/5_21_route.odb flow/lib/top_extract.tcl $(TOP_SETUP) flow/lib/util.tcl
+$(TOP_BUILD)/5_22_rc.spef: $(TOP_BUILD)/.fourth_rc.sum
+	$(call top_stage,$(TOP_LOGS),fourth_rc,$(TOP_ENV) EXTRACT_SOURCE=5_21_route EXTRACT_TARGET=5_22_rc \
+	  $(TOP_OPENROAD) flow/lib/top_extract.tcl)
+
+$(TOP_BUILD)/.fourth_path.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
+$(TOP_BUILD)/.fourth_path.sum: $(TOP_BUILD)/5_21_route.odb $(TOP_BUILD)/5_22_rc.spef $(THIRD_INPUTS)
+$(TOP_BUILD)/5_23_path.odb: $(TOP_BUILD)/.fourth_path.sum
+	$(call top_stage,$(TOP_LOGS),fourth_path,$(FOURTH_ENV) ECO_CORNER=slow ECO_PART=path ECO_SDC=$(TOP_SDC) \
+	  ECO_SOURCE=5_21_route ECO_TARGET=5_23_path $(ROUTE_OPENROAD) flow/lib/top_round_eco.tcl)
+
+$(TOP_BUILD)/.fourth_hold.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
+$(TOP_BUILD)/.fourth_hold.sum: $(TOP_BUILD)/5_23_path.odb $(TOP_BUILD)/5_22_rc.spef $(THIRD_INPUTS)
+$(TOP_BUILD)/5_24_hold.odb: $(TOP_BUILD)/.fourth_hold.sum
+	$(call top_stage,$(TOP_LOGS),fourth_hold,$(FOURTH_ENV) ECO_CORNER=fast ECO_PART=hold ECO_SDC=$(TOP_SDC) \
+	  ECO_SOURCE=5_23_path ECO_TARGET=5_24_hold $(ROUTE_OPENROAD) flow/lib/top_round_eco.tcl)
+
+$(TOP_BUILD)/.fourth_shift.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
+$(TOP_BUILD)/.fourth_shift.sum: $(TOP_BUILD)/5_24_hold.odb $(TOP_BUILD)/5_22_rc.spef $(THIRD_INPUTS)
+$(TOP_BUILD)/5_25_shift.odb: $(TOP_BUILD)/.fourth_shift.sum
+	$(call top_stage,$(TOP_LOGS),fourth_shift,$(FOURTH_ENV) ECO_CORNER=fast ECO_PART=hold ECO_SDC=$(SHIFT_SDC) \
+	  ECO_SOURCE=5_24_hold ECO_TARGET=5_25_shift $(ROUTE_OPENROAD) flow/lib/top_round_eco.tcl)
+
+$(TOP_BUILD)/.fourth_route.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
+$(TOP_BUILD)/.fourth_route.sum: $(TOP_BUILD)/5_25_shift.odb $(TOP_BUILD)/5_22_rc.spef $(THIRD_INPUTS)
+$(TOP_BUILD)/5_26_route.odb: $(TOP_BUILD)/.fourth_route.sum
+	@rm -f $(TOP_BUILD)/5_26_route.unroute
+	$(call top_stage,$(TOP_LOGS),fourth_route,for attempt in 1 2 3; do $(FOURTH_ENV) ECO_CORNER=slow \
+	  ECO_PART=route ECO_SDC=$(TOP_SDC) ECO_SOURCE=5_25_shift ECO_TARGET=5_26_route \
+	  $(ROUTE_OPENROAD) flow/lib/top_round_eco.tcl && break; \
+	  test $$attempt -lt 3 && test -s $(TOP_BUILD)/5_26_route.unroute || exit 1; done)
+
+TOP_ROUTED := 5_26_route
 $(TOP_BUILD)/.fill.sum: $(TOP_BUILD)/$(TOP_ROUTED).odb flow/lib/fill.tcl $(TOP_LIBRARY)
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/.fill.sum
 	$(call top_stage,$(TOP_LOGS),fill,$(TOP_ENV) FILL_SOURCE=$(TOP_ROUTED) $(TOP_OPENROAD) flow/lib/fill.tcl)
