@@ -194,7 +194,9 @@ read against the requirements in the same way. The findings and their fixes:
        hold +2 ps at FF; fails. Its third ECO round (second try): -115 ps on
        the top's own setup miss and -9.8 to -12.9 ps into landing clock-gate
        enables from ``u_bank2``, hold +3 ps at FF; fails. Its third try: setup +5 ps at SS, hold +3 ps
-       at FF, every loaded driver annotated; passes (runs/tillite_l1_eco_3.rst)
+       at FF, every loaded driver annotated; passes (runs/tillite_l1_eco_3.rst).
+       Its fourth round: setup +5 ps at SS, hold +3 ps at FF; passes
+       (runs/tillite_l1_eco_4.rst)
    * - C3
      - serious
      - 53.1% at floorplan became 55.4% routed after scan swap, tree, repair and
@@ -231,7 +233,9 @@ read against the requirements in the same way. The findings and their fixes:
        reference pin away from sign-off's; the third ECO round reads the
        gates as sign-off does: hold +2.6 ps at FF and +6.6 ps in the shift
        mode on its second try; on its third, setup and hold pass in both
-       modes at every corner (runs/tillite_l1_eco_3.rst)
+       modes at every corner (runs/tillite_l1_eco_3.rst). After the fourth
+       round: hold +2.7 ps at FF and +6.6 ps in the shift mode, every check
+       of the whole sign-off run passes (runs/tillite_l1_eco_4.rst)
    * - C6
      - serious
      - The top's detailed route was ended by a pass limit.

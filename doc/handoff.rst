@@ -348,8 +348,8 @@ shift.
    * - ``tillite_l1``, whole chain
      - 8
      - 2,911 to 2,916 flops, chains 0, 1, 2, 4, 5 and 7 invert the pattern
-     - ``scripts/scan_shift`` on top route 4, third ECO round, with bank
-       run 6 (runs/tillite_l1_eco_3.rst)
+     - ``scripts/scan_shift`` on top route 4, fourth ECO round, with bank
+       run 6 (runs/tillite_l1_eco_4.rst)
    * - ``l1_bank`` segment
      - 8
      - 460 flops (chain 0) and 461 (chains 1 to 7)
@@ -358,7 +358,7 @@ shift.
 The scan links from one bank straight to another (``u_bank0`` to
 ``u_bank2`` and so on) have no top buffer and run round a bank: at SS they
 reach the next bank's ``scan_in`` with up to 990 ps of transition (top route
-4, third ECO round). Sign-off holds a bank pin to no slew limit, and the
+4, third ECO round; the fourth round leaves them as they are). Sign-off holds a bank pin to no slew limit, and the
 shift at 100 MHz leaves them several nanoseconds, but the partition was
 closed on its budget's input transition; a flat shift-mode analysis at the
 chip level will show them.
@@ -387,17 +387,34 @@ or removes them.
      - ``spare_N_invx2``, ``spare_N_bufx4``, ``spare_N_nand2x1``, ``spare_N_nor2x1``,
        ``spare_N_aoi22x1``, ``spare_N_oai22x1``, ``spare_N_xor2xp5``, ``spare_N_and2x2``
 
-To use a gate in a metal-only change, we take the nearest group to the logic
-being changed, lift ``dont_touch`` on the gate, move the inputs that the change
-needs from ``spare_N_lo`` to the new nets and connect its output to the new
-load. Only
-wires and vias change, and the base layers stay as delivered. No spare flop is
+To use a gate in a metal-only change: take the group nearest the logic
+being changed, lift ``dont_touch`` on the gate, move the inputs that the
+change needs from ``spare_N_lo`` to the new nets and connect its output to the
+new load. Only wires and vias change, and the base layers stay as delivered. No spare flop is
 provided, because the tree builder stops on a ``dont_touch`` flop. Note that
 bank run 4 and top route 2 were built before the spare cells and hold none.
 
 Open items
 ----------
 
-The figures of the release (timing at each corner and mode, drop, DRC and LVS,
-and the margins in ``handoff/budgets.rst``) come from the release run and are
-entered here from its record.
+Sign-off passes on both levels: ``l1_bank`` in bank run 6 and its release
+run, ``tillite_l1`` in the whole sign-off run of top route 4's fourth ECO
+round and its release run (``doc/release.rst`` gives the figures and the
+runs). ``signoff/pending`` is empty. Open or listed for the receiving team:
+
+- The bank-to-bank scan links above: up to 990 ps of transition at a
+  bank's ``scan_in`` in the shift mode; bank pins have no sign-off limit.
+- The tightest margins of the top at sign-off: output setup +6.5 ps at SS
+  and output hold +2.7 ps at FF on ``axi_bvalid``, shift-mode hold +6.6 ps
+  at FF (``axi_araddr[2]`` to ``axi_rdata[1]_reg``), port skew 45.8 ps of
+  50, clock pin slew 54.9 ps of 60 at TT, and the worst data slew 313.6 ps
+  of 320 at a bank pin buffer's input.
+- Flat timing across both levels: setup +5 ps at SS and hold +3 ps at FF
+  (``scripts/flat_timing``, every loaded driver annotated).
+- The SRAM macros have typical timing views only, so paths that touch them
+  are estimates at SS and FF (sign-off's note).
+- In ``scan_mode`` a read of a core_clk register at the full core rate
+  returns stale data (interface note); AXI is defined only through
+  ``axi_aclken`` in the functional mode.
+- A full rebuild from a clean checkout takes longer than 5 hours (README,
+  open items).

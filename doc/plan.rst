@@ -77,13 +77,13 @@ LVT, RVT and SLVT cells and before the scan swap.
      - about 15,000
 
 The bank is within its plan. The top is about twice its estimate, and most of
-its flops hold responses in the landing buffers and the output skids. We plan the
-top at 31,000 cells from here on. Measured later: the partition has 15,598 logic
+its flops hold responses in the landing buffers and the output skids. The top is
+planned at 31,000 cells from here on. Measured later: the partition has 15,598 logic
 cells at synthesis after the path fixes and 19,845 routed (bank run 5); the top
 has 28,164 at synthesis and 44,634 cells at global route on the third floorplan,
-with 2,568 partition pin buffers and about 4,500 hold buffers, and 45,256 cells
-routed after the third ECO round on top route 4 (third try, ``scripts/vt_share``). The
-whole is 45,256 + 4 x 19,845 = 124,636 cells against the requirements' 95,000.
+with 2,568 partition pin buffers and about 4,500 hold buffers, and 45,271 cells
+routed after the fourth ECO round on top route 4 (``scripts/vt_share``). The
+whole is 45,271 + 4 x 19,845 = 124,651 cells against the requirements' 95,000.
 
 Partition interface
 -------------------

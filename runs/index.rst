@@ -231,6 +231,39 @@ standard-cell area without macros and taps.
      - 7,304
      - `tillite_l1 third ECO round <tillite_l1_eco_3.rst>`_
 
+   * - 21
+     - tillite_l1
+     - fourth ECO round (a repeater at half of each long net's routed path, 15 repeaters), route; whole sign-off run with ``--record``: every check passes, the verdict FAIL only from a stale pending row
+     - +6.5
+     - 0
+     - +2.7 (shift mode +6.6)
+     - 0
+     - 0 router markers; routing, DRC and LVS pass
+     - 7,308
+     - `tillite_l1 fourth ECO round <tillite_l1_eco_4.rst>`_
+
+   * - 22
+     - l1_bank
+     - layout of run 13 (bank run 5), ``signoff run --release``: SIGNOFF PASS
+     - +18.4
+     - 0
+     - +7.7
+     - 0
+     - 0; routing, DRC and LVS pass
+     - 2,968
+     - `l1_bank release run <l1_bank_release.rst>`_
+
+   * - 23
+     - tillite_l1
+     - layout of run 21, ``signoff run --release``: SIGNOFF PASS
+     - +6.5
+     - 0
+     - +2.7 (shift mode +6.6)
+     - 0
+     - 0; routing, DRC and LVS pass
+     - 7,308
+     - `tillite_l1 fourth ECO round <tillite_l1_eco_4.rst>`_
+
 The cell counts at each synthesis and the choice of the response queue depth
 are in `cell counts <cell_counts.rst>`_.
 

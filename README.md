@@ -7,32 +7,30 @@ distance search, and an AXI4-Lite register block. It is built in ASAP7 for
 1.0 GHz at SS (0.63 V, 100 C) as one hardened bank partition, `l1_bank`, placed
 four times under the top level `tillite_l1`.
 
-The design is **not signed off**. The partition `l1_bank` is signed off at its
-own level: its whole sign-off run ends in SIGNOFF PASS at 53.0% utilization
-and a 28,062 um2 outline (bank run 6, the layout of bank run 5 with the
-current bench). The top (top route 4 after its third ECO round) is routed
-to no marker, and its whole sign-off run passes every check but one: slew,
-with 4 pins over the 320 ps limit (three flops on one net that runs over
-`u_bank0`, 529 ps, and one buffer input at 330 ps). Setup, hold in both
-modes at every corner, port skew, clock slew, IR drop (1.48% and 1.65%
-against the top's 2.0% share), routing, DRC and LVS pass. The run's verdict
-is SIGNOFF FAIL only because `signoff/pending` still listed the setup miss
-that this round mended; that row is now removed, so the same layout reads
-SIGNOFF OPEN on slew alone. Flat timing across both levels passes at SS
-setup and FF hold. The status of each target is below.
+Both levels are signed off. The partition `l1_bank` ends its whole sign-off
+run in SIGNOFF PASS at 53.0% utilization and a 28,062 um2 outline (bank run 6,
+the layout of bank run 5 with the current bench), and its release run
+(`signoff run --release`) in SIGNOFF PASS. The top, top route 4 after its
+fourth ECO round, passes every check of its whole sign-off run (run 21 in
+`runs/index.rst`; its verdict read FAIL only because `signoff/pending` still
+held the slew row that the round mended, and that row is removed), and its
+release run ends in SIGNOFF PASS. Flat timing across both levels
+passes at SS setup and FF hold. The status of each target is below.
 
-![tillite_l1 routed, top route 4 after its third ECO round](runs/pictures/tillite_l1_final_eco3.png)
+![tillite_l1 routed, top route 4 after its fourth ECO round](runs/pictures/tillite_l1_final_eco4.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column (runs/index.rst lists
 every run). Bank run 5 is the fifth whole sign-off run of `l1_bank`, made with
 the flow and RTL of commit 06122be; bank run 6 signs off the same layout with
-the bench of commit ce9e478. Top route 4 (runs/tillite_l1_route_4.rst) was
+the bench of commit ce9e478, and the bank release run (commit 3d6b5bb) judges
+it with the release bars. Top route 4 (runs/tillite_l1_route_4.rst) was
 built with the flow of commit fc1e27e and its second ECO round with that of
-commit 43e510d; its third ECO round (runs/tillite_l1_eco_3.rst, "round 3")
-was built and signed off with the flow of commit 002658a, which is this
-README's flow.
+commit 43e510d; its third and fourth ECO rounds (runs/tillite_l1_eco_3.rst,
+runs/tillite_l1_eco_4.rst, "round 4") with the flow of commit 01d75bb, which
+is this README's flow. The top's sign-off figures are those of round 4's
+whole sign-off run, recorded in `runs/signoff.csv`.
 
 | target (requirements) | measured | source | status |
 |---|---|---|---|
@@ -40,40 +38,36 @@ README's flow.
 | four hits per cycle, 128 B per cycle | 128 B per cycle | bench `test=workload` under signoff, top route 4 | met |
 | 1.0 GHz at SS with 5% OCV, setup, partition | +18.4 ps | bank runs 5 and 6 | met |
 | hold at FF, partition | +7.7 ps | bank runs 5 and 6 | met |
-| 1.0 GHz at SS, top | +6.5 ps (output setup on `axi_bvalid`; +13.9 ps on internal paths at SS); passes in both modes at every corner | top route 4 round 3, sign-off | met |
-| hold at FF, top | +2.7 ps (output hold on `axi_bvalid`), +10.6 ps on internal paths, +6.0 ps in the shift mode; passes at every corner (round 2: -1.0 ps in the shift mode) | top route 4 round 3, sign-off | met |
-| port skew and clock slew, top | 45.6 ps at SS against 50 (0 of 3,136 port registers over); clock pin slew 53.4 ps at TT against 60 | top route 4 round 3, sign-off | met |
-| slew, top | 4 pins over 320 ps at SS: `g_landing[2].u_landing.g_slot[0..2].response_slot_q[203]_reg/D` at 529 ps on one net over `u_bank0`, `wire20586/A` at 330 ps (round 2: 89 pins) | top route 4 round 3, sign-off | open, three attempts |
-| flat timing across both levels | setup +5 ps at SS, hold +3 ps at FF and +18 ps at SS; every loaded driver annotated | `scripts/flat_timing`, top route 4 round 3 with bank run 6 | met |
-| scan shift through every chain on the final netlists | top: 8 chains of 2,911 to 2,916 flops, clean; partition: 8 chains, clean | `scripts/scan_shift`, top route 4 round 3, bank run 4 | met |
+| 1.0 GHz at SS, top | +6.5 ps (output setup on `axi_bvalid`; +13.8 ps on internal paths at SS); passes in both modes at every corner | top route 4 round 4, sign-off | met |
+| hold at FF, top | +2.7 ps (output hold on `axi_bvalid`), +10.3 ps on internal paths, +6.6 ps in the shift mode; passes at every corner (round 2: -1.0 ps in the shift mode) | top route 4 round 4, sign-off | met |
+| port skew and clock slew, top | 45.8 ps at SS against 50 (0 of 3,136 port registers over); clock pin slew 54.9 ps at TT against 60 | top route 4 round 4, sign-off | met |
+| slew and capacitance, top | 0 pins over 320 ps at every corner, worst `bank_pin_buffer16251/A` at 313.6 ps at SS (round 2: 89 pins, round 3: 4 pins) | top route 4 round 4, sign-off | met |
+| flat timing across both levels | setup +5 ps at SS, hold +3 ps at FF and +18 ps at SS; every loaded driver annotated | `scripts/flat_timing`, top route 4 round 4 with bank run 6 | met |
+| scan shift through every chain on the final netlists | top: 8 chains of 2,911 to 2,916 flops, clean; partition: 8 chains, clean | `scripts/scan_shift`, top route 4 round 4 with bank run 6, bank run 4 | met |
 | no control output unknown after reset (four-state) | 0 unknown in each of three reset sequences, RTL and both synthesized netlists | `scripts/reset_xcheck` | met |
 | partition utilization 53% | 53.0% routed, spare cells counted | bank run 5 | met |
 | plain channels at most 12 um | 11.544 um and 11.520 um | top floorplan, top route 4 | met |
-| SLVT at most 35% of cells at each level | 4.4% bank, 9.1% top (4,134 of 45,256 cells) on the final netlists | `scripts/vt_share`, bank run 5, top route 4 round 3 | met |
-| static IR drop at most 3% per rail (partition share 1.0%, top 2.0%) | partition 0.60% (VDD) and 0.62% (VSS); top 1.48% (VDD, at `u_bank2`) and 1.65% (VSS); 2.08% and 2.27% per rail | bank run 5, top route 4 (ir passes on round 3) | met |
+| SLVT at most 35% of cells at each level | 4.4% bank, 9.1% top (4,134 of 45,271 cells) on the final netlists | `scripts/vt_share`, bank run 5, top route 4 round 4 | met |
+| static IR drop at most 3% per rail (partition share 1.0%, top 2.0%) | partition 0.60% (VDD) and 0.62% (VSS); top 1.48% (VDD, at `u_bank2`) and 1.65% (VSS); 2.08% and 2.27% per rail | bank run 5, top route 4 round 4 | met |
 | 50 SRAM macros | 32 + 16 + 2 | RTL and both floorplans | met |
-| about 95,000 cells (20,000 a partition, 15,000 top) | 15,598 a partition and 29,173 top synthesized; 19,845 a partition and 45,256 top placed (124,636) | sign-off figures synth_cells, bank run 5; `scripts/vt_share`, top route 4 round 3 | recorded, not padded |
+| about 95,000 cells (20,000 a partition, 15,000 top) | 15,598 a partition and 29,173 top synthesized; 19,845 a partition and 45,271 top placed (124,651) | sign-off figures synth_cells, bank run 5; `scripts/vt_share`, top route 4 round 4 | recorded, not padded |
 | DRC and LVS, partition | pass | bank runs 5 and 6 | met |
-| DRC and LVS, top | pass; routing check clean | top route 4 round 3, sign-off | met |
-| both levels sign off flat | bank SIGNOFF PASS, recorded in `runs/signoff.csv`; top: every check but slew passes (4 pins), flat timing passes | bank run 6, top route 4 round 3 | partition met, top open |
+| DRC and LVS, top | pass; routing check clean | top route 4 round 4, sign-off | met |
+| both levels sign off flat | bank SIGNOFF PASS and release run SIGNOFF PASS; top: every check passes (round 4's whole run, figures recorded in `runs/signoff.csv`), release run SIGNOFF PASS; flat timing passes | bank run 6 and bank release run, top route 4 round 4 and top release run | met |
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The main ones:
+`signoff/pending` is empty: no sign-off check fails on either level. What
+is open or listed besides:
 
-- Slew at the top, after three attempts (the first ECO round's repair on
-  placement estimates, the second round's on the extraction, the third
-  round's repeaters on each net's routed path and moved drivers of the
-  crossbar's select lines; runs/tillite_l1_eco_3.rst): 4 pins remain, the
-  three landing-slot flops `g_landing[2]...response_slot_q[203]_reg` at 529
-  ps on one net that runs over `u_bank0`, and `wire20586/A` at 330 ps. What
-  limits it: the first global route put no guide over a bank on any layer
-  (M7 is open there in the abstract), so long nets run down the channels on
-  M2/M3 or round the banks, with extracted slew 2 to 2.5 times the placement
-  estimate, and a net that an ECO takes the wires off comes back round the
-  banks (the round's second try: a buffer on such a net cost -87.5 ps of
-  setup). The fix at the cause is to open M7 over the banks to the global
-  route, which reruns every stage after it.
+- `make signoff` has not been run from a clean checkout, and would not end
+  within the 5 hours that the release asks for: the stage times of the
+  committed flow add up to about 6.6 h for the top (five detailed routes:
+  the first route 95 min, the ECO rounds 40 to 68 min each), 43 min for the
+  partition, and about 2 h for the two whole sign-off runs, which is also
+  more than one working session here. The figures above were made stage by
+  stage with the committed flow. Merging the four ECO rounds into one round
+  with one detailed route is the way to bring the rebuild under 5 hours.
 - The scan links from one bank straight to another have no top buffer and
   reach the next bank's `scan_in` with up to 990 ps at SS; sign-off holds
   bank pins to no limit (doc/handoff.rst, scan chains).
@@ -86,7 +80,8 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   stands in.
 - The ECO scripts `flow/lib/top_eco.tcl` and `flow/lib/top_round_eco.tcl`
   repeat their legalize, unwire and route steps, and `port_skew.tcl`
-  repeats clock.tcl's arrival helper; merging them reruns every ECO stage.
+  repeats clock.tcl's arrival helper; merging them reruns every ECO stage
+  (listed by `duplicates`, not done).
 - The top is 29,173 cells at synthesis against the requirements' 15,000,
   because the landing buffers, output buffers and fill bus that the plan fixes
   hold about 6,200 flops. The partition is 15,598 against 20,000 at the chosen
@@ -106,14 +101,17 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   functional mode.
 - The bank's tree keeps eight leaf buffers with no load, from the macro clock
   pins that leave the net before the tree is built.
-- `make signoff` has not yet been run from a clean checkout; the runs above
-  were made stage by stage with the committed flow.
 - The hand-off text views in `handoff/` (pin order, budgets with their flat
   margins, feed points, latency, manifest with the checksums and sizes of
-  the GDS, netlists, SPEF and views) were made by `make handoff
-  HANDOFF_FLAT=build/checks/flat_timing_case` from top route 4's third ECO
-  round and bank run 6. No release is taken while the top's slew is open;
-  netlists and GDS are not committed (their checksums are).
+  the GDS, netlists, SPEF and views) are made by `make handoff` and
+  `make latency_table` from top route 4's fourth ECO round and bank run 6.
+  Netlists and GDS are not committed, since the project keeps no netlist or
+  GDS in the repository; their checksums and sizes are, and `make handoff`
+  rebuilds them from the committed flow.
+- The fourth round's path rule leaves alone, and counts, a net whose driver
+  or a load lies more than 2 um from its routed wire or off the wire's
+  graph (none in round 4), and every net with a path under 100 um (9 nets of
+  58 to 97 um, all under the limit at sign-off).
 
 ## RTL freeze
 
