@@ -34,7 +34,7 @@ whole sign-off run, recorded in `runs/signoff.csv`.
 
 | target (requirements) | measured | source | status |
 |---|---|---|---|
-| load-hit latency at most 6 cycles to every bank | 6 to each bank, on RTL and on the final netlists of both levels together | bench `test=latency` under signoff and `make latency_table` (`handoff/latency.rst`), top route 3 with bank run 5 | met |
+| load-hit latency at most 6 cycles to every bank | 6 to each bank, on RTL and on the final netlists of both levels together | bench `test=latency` under signoff and `make latency_table` (`handoff/latency.rst`), top route 4 round 4 with bank run 5 | met |
 | four hits per cycle, 128 B per cycle | 128 B per cycle | bench `test=workload` under signoff, top route 4 | met |
 | 1.0 GHz at SS with 5% OCV, setup, partition | +18.4 ps | bank runs 5 and 6 | met |
 | hold at FF, partition | +7.7 ps | bank runs 5 and 6 | met |
