@@ -155,3 +155,16 @@ Lines from the run::
                      at rtl/top/l1_distance_search.sv:114)
     PASS  levels     build/signoff_bank/report.json says PASS
     PASS  slack, electrical, clocks, ir, drc, lvs, routing: the figures above
+
+Repeat
+------
+
+The round was run a second time with the committed flow (commit 01d75bb)
+in a copy of the build folder, from the third round's databases, at the same
+12 route threads: ``make top_gds top_picture TOP_BUILD=build/tillite_l1_repro``
+redid stages 5_22 to 5_26, fill, GDS and picture only (route 2,084 s beside
+other runs). ``final.odb`` and ``5_26_route.odb`` are byte for byte those of
+the first run (sha256 d5039c548fef and d51acf3d05e4); the GDS has the same
+size and differs in 1,308 bytes, the date fields of its structures. A first
+attempt at this repeat was stopped by the kernel's out-of-memory killer in
+the detailed route (22 GB) beside the release run and was started again.

@@ -15,7 +15,8 @@ fourth ECO round, passes every check of its whole sign-off run (run 21 in
 `runs/index.rst`; its verdict read FAIL only because `signoff/pending` still
 held the slew row that the round mended, and that row is removed), and its
 release run ends in SIGNOFF PASS. Flat timing across both levels
-passes at SS setup and FF hold. The status of each target is below.
+passes at SS setup and FF hold. This is release 1.0, tagged `v1.0`; its
+release note is `doc/release.rst`. The status of each target is below.
 
 ![tillite_l1 routed, top route 4 after its fourth ECO round](runs/pictures/tillite_l1_final_eco4.png)
 
@@ -62,12 +63,16 @@ is open or listed besides:
 
 - `make signoff` has not been run from a clean checkout, and would not end
   within the 5 hours that the release asks for: the stage times of the
-  committed flow add up to about 6.6 h for the top (five detailed routes:
-  the first route 95 min, the ECO rounds 40 to 68 min each), 43 min for the
+  committed flow add up to about 6.6 h for the top (six detailed routes:
+  the first 95 min, the five in the ECO rounds 35 to 68 min each), 43 min for the
   partition, and about 2 h for the two whole sign-off runs, which is also
   more than one working session here. The figures above were made stage by
-  stage with the committed flow. Merging the four ECO rounds into one round
-  with one detailed route is the way to bring the rebuild under 5 hours.
+  stage with the committed flow. The fourth round was run a second time with
+  the flow of commit 01d75bb, from a copy of the third round's databases: its
+  final database is byte for byte the signed-off one (sha256 d5039c548fef),
+  and its GDS differs only in the structures' time stamps. Merging the four
+  ECO rounds into one round with one detailed route is the way to bring the
+  rebuild under 5 hours.
 - The scan links from one bank straight to another have no top buffer and
   reach the next bank's `scan_in` with up to 990 ps at SS; sign-off holds
   bank pins to no limit (doc/handoff.rst, scan chains).
@@ -148,7 +153,7 @@ its routed cell area at 53%, and the top die is 470.016 x 391.680 um.
 | `flow/` | the Tcl flow library (`flow/lib/`) and per-block setup, floorplan, power grid, clock and ECO files |
 | `signoff/` | sign-off configurations, the locked limits and `signoff/pending` |
 | `scripts/` | the project's own checks (reset four-state run, Vt share, latency figures, scan shift, flat timing, floorplan), a placement density report, and the hand-off generators (`scripts/handoff/`: pin order, budget table, netlists, SPEF, manifest, gate-level latency run and table) |
-| `doc/` | specification (`plan.rst`, `interface.rst`), review table, models note, integration notes |
+| `doc/` | specification (`plan.rst`, `interface.rst`), review table, models note, integration and hand-off notes, release note (`release.rst`) |
 | `runs/` | run table, run records and layout pictures |
 | `tests/cases/` | bad inputs that each own check must reject |
 
