@@ -53,59 +53,61 @@ $(BUILD)/.%.sum: FORCE
 	@mkdir -p $(LOGS)
 	@flow/lib/stamp.sh $@ $(filter-out FORCE,$^)
 
-# A constraint that matches nothing is only a warning to the timer, so the log
-# is searched for it.
+# STAGE RUNNER
+# run_stage LOG_DIR,STAGE,COMMAND, for both levels. A constraint that matches
+# nothing is only a warning to the timer, so the log is searched for it.
 define run_stage
-	@echo "$(BLOCK): $(1)"
+	@mkdir -p $(1)
+	@echo "$(notdir $(patsubst %/logs,%,$(1))): $(2)"
 	@start=$$(date +%s); \
-	$(2) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" > $(LOGS)/$(1).time
-	@! grep "WARNING STA-.* not found" $(LOGS)/$(1).log
-	@cat $(LOGS)/$(1).time
+	$(3) > $(1)/$(2).log 2>&1 || { tail -20 $(1)/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" > $(1)/$(2).time
+	@! grep "WARNING STA-.* not found" $(1)/$(2).log
+	@cat $(1)/$(2).time
 endef
 
 # ABC hangs where TMPDIR is a long path, so synthesis gets /tmp.
 $(BUILD)/.synth.sum: flow/lib/synth.tcl $(SETUP) $(RTL_FILES)
 $(BUILD)/1_synth.v: $(BUILD)/.synth.sum
-	$(call run_stage,synth,TMPDIR=/tmp $(YOSYS) flow/lib/synth.tcl)
+	$(call run_stage,$(LOGS),synth,TMPDIR=/tmp $(YOSYS) flow/lib/synth.tcl)
 	cp $@ $(BUILD)/synth.v
 
 $(BUILD)/.floorplan.sum: $(BUILD)/1_synth.v flow/lib/floorplan.tcl flow/$(BLOCK)/floorplan.tcl \
 	$(LIBRARY) $(FLOORPLAN)
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/.floorplan.sum
-	$(call run_stage,floorplan,$(OPENROAD) flow/lib/floorplan.tcl)
+	$(call run_stage,$(LOGS),floorplan,$(OPENROAD) flow/lib/floorplan.tcl)
 
 $(BUILD)/.pdn.sum: $(BUILD)/2_1_floorplan.odb flow/lib/pdn.tcl flow/$(BLOCK)/pdn.tcl \
 	$(LIBRARY) $(FLOORPLAN)
 $(BUILD)/2_floorplan.odb: $(BUILD)/.pdn.sum
-	$(call run_stage,pdn,$(OPENROAD) flow/lib/pdn.tcl)
+	$(call run_stage,$(LOGS),pdn,$(OPENROAD) flow/lib/pdn.tcl)
 
 $(BUILD)/.gplace.sum: $(BUILD)/2_floorplan.odb flow/lib/global_place.tcl flow/lib/scan.tcl \
 	flow/lib/spare_cells.tcl \
 	$(LIBRARY) $(SDC)
 $(BUILD)/3_1_gplace.odb: $(BUILD)/.gplace.sum
-	$(call run_stage,gplace,$(OPENROAD) flow/lib/global_place.tcl)
+	$(call run_stage,$(LOGS),gplace,$(OPENROAD) flow/lib/global_place.tcl)
 
 $(BUILD)/.resize.sum: $(BUILD)/3_1_gplace.odb flow/lib/resize.tcl $(LIBRARY) $(SDC)
 $(BUILD)/3_2_resize.odb: $(BUILD)/.resize.sum
-	$(call run_stage,resize,$(OPENROAD) flow/lib/resize.tcl)
+	$(call run_stage,$(LOGS),resize,$(OPENROAD) flow/lib/resize.tcl)
 
 $(BUILD)/.place.sum: $(BUILD)/3_2_resize.odb flow/lib/detail_place.tcl $(LIBRARY)
 $(BUILD)/3_place.odb: $(BUILD)/.place.sum
-	$(call run_stage,place,$(OPENROAD) flow/lib/detail_place.tcl)
+	$(call run_stage,$(LOGS),place,$(OPENROAD) flow/lib/detail_place.tcl)
 
 $(BUILD)/.cts.sum: $(BUILD)/3_place.odb flow/lib/clock.tcl flow/$(BLOCK)/clock.tcl $(LIBRARY) $(SDC)
 $(BUILD)/4_cts.odb: $(BUILD)/.cts.sum
-	$(call run_stage,cts,$(OPENROAD) flow/lib/clock.tcl)
+	$(call run_stage,$(LOGS),cts,$(OPENROAD) flow/lib/clock.tcl)
 
-$(BUILD)/.groute.sum: $(BUILD)/4_cts.odb flow/lib/global_route.tcl flow/$(BLOCK)/route.tcl \
-	$(LIBRARY) $(SDC)
+$(BUILD)/.groute.sum: $(BUILD)/4_cts.odb flow/lib/global_route.tcl flow/$(BLOCK)/global_route.tcl \
+	flow/$(BLOCK)/route.tcl $(LIBRARY) $(SDC)
 $(BUILD)/5_1_grt.odb: $(BUILD)/.groute.sum
-	$(call run_stage,groute,$(OPENROAD) flow/lib/global_route.tcl)
+	$(call run_stage,$(LOGS),groute,$(OPENROAD) flow/lib/global_route.tcl)
 
 $(BUILD)/.route.sum: $(BUILD)/5_1_grt.odb flow/lib/detail_route.tcl flow/$(BLOCK)/route.tcl $(LIBRARY)
 $(BUILD)/5_route.odb: $(BUILD)/.route.sum
-	$(call run_stage,route,$(OPENROAD) flow/lib/detail_route.tcl)
+	$(call run_stage,$(LOGS),route,$(OPENROAD) flow/lib/detail_route.tcl)
 
 # A block with an ECO script repairs its routed database before fill.
 ROUTED := $(if $(wildcard flow/$(BLOCK)/eco.tcl),5_2_eco,5_route)
@@ -113,30 +115,31 @@ ROUTED := $(if $(wildcard flow/$(BLOCK)/eco.tcl),5_2_eco,5_route)
 $(BUILD)/.eco.sum: $(BUILD)/5_route.odb $(BUILD)/reports/5_route.txt flow/$(BLOCK)/eco.tcl \
 	flow/$(BLOCK)/route.tcl $(LIBRARY) $(SDC)
 $(BUILD)/5_2_eco.odb: $(BUILD)/.eco.sum
-	$(call run_stage,eco,$(OPENROAD) flow/$(BLOCK)/eco.tcl)
+	$(call run_stage,$(LOGS),eco,$(OPENROAD) flow/$(BLOCK)/eco.tcl)
 
 $(BUILD)/.fill.sum: $(BUILD)/$(ROUTED).odb flow/lib/fill.tcl $(LIBRARY)
 $(BUILD)/final.odb: $(BUILD)/.fill.sum
-	$(call run_stage,fill,FILL_SOURCE=$(ROUTED) $(OPENROAD) flow/lib/fill.tcl)
+	$(call run_stage,$(LOGS),fill,FILL_SOURCE=$(ROUTED) $(OPENROAD) flow/lib/fill.tcl)
 
 # KLayout reads the DEF that the fill stage writes beside the database.
 PYTHON_EXE ?= python3
 MACRO_NAMES := $(shell echo 'source flow/$(BLOCK)/setup.tcl; puts $$macro_names' | tclsh)
 $(BUILD)/.gds.sum: $(BUILD)/final.odb flow/lib/gds.py flow/$(BLOCK)/setup.tcl
 $(BUILD)/final.gds: $(BUILD)/.gds.sum
-	$(call run_stage,gds,$(PYTHON_EXE) flow/lib/gds.py $(BUILD)/final.def $@ $(MACRO_NAMES))
+	$(call run_stage,$(LOGS),gds,$(PYTHON_EXE) flow/lib/gds.py $(BUILD)/final.def $@ $(MACRO_NAMES))
 
 # REPORTS
-$(BUILD)/.report.sum: $(BUILD)/3_place.odb flow/lib/report.tcl $(LIBRARY) $(SDC)
+REPORT_SCRIPTS := flow/lib/report.tcl flow/lib/report_util.tcl
+$(BUILD)/.report.sum: $(BUILD)/3_place.odb $(REPORT_SCRIPTS) $(LIBRARY) $(SDC)
 $(BUILD)/reports/3_place.txt: $(BUILD)/.report.sum
-	$(call run_stage,report,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/report.tcl)
+	$(call run_stage,$(LOGS),report,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/report.tcl)
 
-$(BUILD)/.report_4_cts.sum: $(BUILD)/4_cts.odb flow/lib/report.tcl $(LIBRARY) $(SDC)
-$(BUILD)/.report_5_1_grt.sum: $(BUILD)/5_1_grt.odb flow/lib/report.tcl $(LIBRARY) $(SDC)
-$(BUILD)/.report_5_route.sum: $(BUILD)/5_route.odb flow/lib/report.tcl $(LIBRARY) $(SDC)
-$(BUILD)/.report_final.sum: $(BUILD)/final.odb flow/lib/report.tcl $(LIBRARY) $(SDC)
+$(BUILD)/.report_4_cts.sum: $(BUILD)/4_cts.odb $(REPORT_SCRIPTS) $(LIBRARY) $(SDC)
+$(BUILD)/.report_5_1_grt.sum: $(BUILD)/5_1_grt.odb $(REPORT_SCRIPTS) $(LIBRARY) $(SDC)
+$(BUILD)/.report_5_route.sum: $(BUILD)/5_route.odb $(REPORT_SCRIPTS) $(LIBRARY) $(SDC)
+$(BUILD)/.report_final.sum: $(BUILD)/final.odb $(REPORT_SCRIPTS) $(LIBRARY) $(SDC)
 $(BUILD)/reports/%.txt: $(BUILD)/.report_%.sum
-	$(call run_stage,report_$*,REPORT_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/report.tcl)
+	$(call run_stage,$(LOGS),report_$*,REPORT_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/report.tcl)
 
 # SIGN-OFF
 signoff_bank: $(BUILD)/final.odb $(BUILD)/final.gds

@@ -1,15 +1,6 @@
-# SUPPLIES
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-# CORE GRID
+# CORE STRAPS
 # Straps are centred on their layer's tracks. M5 carries the supply pins that
 # the top's M7 straps land on. M6 is left to signals and the top.
-define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 set core_bottom [dbu_to_um [[[ord::get_db_block] getCoreArea] yMin]]
 set band_bottom [expr {$core_bottom + $m4_band_first_row * $row_height}]
 set band_middle [expr {$band_bottom + $m4_band_rows * $row_height / 2}]

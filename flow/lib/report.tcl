@@ -1,4 +1,5 @@
 source flow/lib/util.tcl
+source flow/lib/report_util.tcl
 set stage 3_place
 if {[info exists ::env(REPORT_STAGE)]} {
   set stage $::env(REPORT_STAGE)
@@ -93,10 +94,7 @@ foreach corner $corners {
     dict set figures ${kind}_tns_${corner}_ps [format %.1f $total]
   }
 }
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew cap fanout input_pins} -digits 1 > $reports/${stage}_setup_paths.txt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew cap fanout input_pins} -digits 1 > $reports/${stage}_hold_paths.txt
+report_worst_paths $reports/$stage
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
 report_tns > $reports/${stage}_tns.txt
 report_wns > $reports/${stage}_wns.txt
@@ -191,16 +189,6 @@ if {$corners ne ""} {
 }
 
 # ROUTING
-# Overflow and violations are counted in the routers' own marker files.
-proc count_markers {file} {
-  if {![file exists $file]} {
-    return 0
-  }
-  set channel [open $file]
-  set count [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-  return $count
-}
 if {$stage eq "5_1_grt"} {
   dict set figures overflow_markers [count_markers $reports/5_1_grt_congestion.rpt]
 } elseif {$stage eq "5_route"} {
@@ -220,29 +208,4 @@ file rename -force $reports/$stage.tmp $reports/$stage.txt
 puts [read [open $reports/$stage.txt]]
 
 # PATH GROUPS
-# Worst slack and endpoint count for each pair of start and end registers,
-# with bit indices folded, so that the failing units show at a glance.
-set groups {}
-foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
-    -unique_paths_to_endpoint -slack_max 0] {
-  set start [get_full_name [get_property $path startpoint]]
-  set end [get_full_name [get_property $path endpoint]]
-  regsub -all {\[[0-9]+\]} "$start -> $end" {[*]} key
-  set slack [get_property $path slack]
-  if {[dict exists $groups $key]} {
-    lassign [dict get $groups $key] worst count
-    dict set groups $key [list [expr {min($worst, $slack)}] [incr count]]
-  } else {
-    dict set groups $key [list $slack 1]
-  }
-}
-set rows {}
-dict for {key value} $groups {
-  lappend rows [list {*}$value $key]
-}
-set channel [open $reports/${stage}_path_groups.txt w]
-puts $channel [format "%9s %6s  %s" slack_ps paths "start -> end"]
-foreach row [lsort -real -index 0 $rows] {
-  puts $channel [format "%9.1f %6d  %s" {*}$row]
-}
-close $channel
+path_groups max $reports/${stage}_path_groups.txt

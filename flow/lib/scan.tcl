@@ -61,7 +61,23 @@ proc inst_centre {inst} {
 # south edge, where the scan ports are. The two stages of a synchronizer stay together,
 # first stage first, so that no chain ends on a first stage.
 proc stitch_scan_chains {} {
-  set block [ord::get_db_block]
+  set stripes [scan_stripes]
+  set lengths {}
+  for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
+    set order {}
+    foreach unit [lindex $stripes $chain] {
+      lappend order {*}[lindex $unit 2]
+    }
+    connect_chain $chain $order
+    lappend lengths [llength $order]
+  }
+  puts "scan: chain lengths $lengths"
+  return $lengths
+}
+
+# The units of each chain in stitch order. A unit is {x y members}, and a
+# synchronizer pair is one unit.
+proc scan_stripes {} {
   set units {}
   set grouped {}
   foreach pair [synchronizer_pairs] {
@@ -79,58 +95,60 @@ proc stitch_scan_chains {} {
   }
 
   set units [lsort -integer -index 0 $units]
-  set chain_count $::scan_chain_count
   set total [llength $units]
-  set lengths {}
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$chain * $total / $chain_count}]
-    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+  set stripes {}
+  for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
+    set first [expr {$chain * $total / $::scan_chain_count}]
+    set last [expr {($chain + 1) * $total / $::scan_chain_count - 1}]
     set stripe [lrange $units $first $last]
     set middle [expr {[llength $stripe] / 2}]
     set north [lsort -integer -index 1 [lrange $stripe 0 [expr {$middle - 1}]]]
     set south [lsort -integer -decreasing -index 1 [lrange $stripe $middle end]]
-    set order {}
-    foreach unit [concat $north $south] {
-      lappend order {*}[lindex $unit 2]
-    }
-    connect_chain $chain $order
-    lappend lengths [llength $order]
+    lappend stripes [concat $north $south]
   }
-  puts "scan: chain lengths $lengths"
-  return $lengths
+  return $stripes
 }
 
 proc connect_chain {chain order} {
+  set previous_net [scan_input_net $chain]
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous_net
+    set previous_net [[$inst findITerm QN] getNet]
+    if {$previous_net eq "NULL"} {
+      set previous_net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+      [$inst findITerm QN] connect $previous_net
+    }
+  }
+  connect_scan_output $chain $previous_net
+}
+
+# The net on a chain's scan input port, made where the port has none.
+proc scan_input_net {chain} {
   set block [ord::get_db_block]
   set scan_in [$block findBTerm "$::scan_in_port\[$chain\]"]
   set scan_out [$block findBTerm "$::scan_out_port\[$chain\]"]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     error "scan ports of chain $chain are missing"
   }
-
-  set previous_net [$scan_in getNet]
-  if {$previous_net eq "NULL"} {
-    set previous_net [odb::dbNet_create $block "$::scan_in_port\[$chain\]"]
-    $scan_in connect $previous_net
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "$::scan_in_port\[$chain\]"]
+    $scan_in connect $net
   }
-  foreach inst $order {
-    [$inst findITerm SI] connect $previous_net
-    set previous_net [[$inst findITerm QN] getNet]
-    if {$previous_net eq "NULL"} {
-      set previous_net [odb::dbNet_create $block "[$inst getName]_scan_q"]
-      [$inst findITerm QN] connect $previous_net
-    }
-  }
+  return $net
+}
 
-  # The RTL ties the scan outputs low, and synthesis puts a tie cell and a
-  # buffer on each. Both must go, because the old net keeps the port's name and
-  # a netlist written from the database would show two drivers on it.
+# The RTL ties the scan outputs low, and synthesis puts a tie cell and a
+# buffer on each. Both must go, because the old net keeps the port's name and
+# a netlist written from the database would show two drivers on it.
+proc connect_scan_output {chain net} {
+  set scan_out [[ord::get_db_block] findBTerm "$::scan_out_port\[$chain\]"]
   set old_net [$scan_out getNet]
   if {$old_net ne "NULL"} {
     $scan_out disconnect
     remove_constant_driver $old_net
   }
-  $scan_out connect $previous_net
+  $scan_out connect $net
 }
 
 # Removes a net that nothing reads, with its tie cell and any buffers between

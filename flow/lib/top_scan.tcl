@@ -5,39 +5,14 @@
 # least wire, between two units of the top's order, so a synchronizer pair
 # is never split and no chain ends on a first stage.
 proc stitch_top_chains {blocks} {
-  set units {}
-  set grouped {}
-  foreach pair [synchronizer_pairs] {
-    lassign $pair first second
-    lassign [inst_centre $first] x y
-    lappend units [list $x $y [list $first $second]]
-    lappend grouped $first $second
-  }
-  foreach inst [instances_by_master {^SDFH}] {
-    if {$inst in $grouped} {
-      continue
-    }
-    lassign [inst_centre $inst] x y
-    lappend units [list $x $y [list $inst]]
-  }
-
-  set units [lsort -integer -index 0 $units]
-  set total [llength $units]
+  set stripes [scan_stripes]
   set lengths {}
   for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
-    set first [expr {$chain * $total / $::scan_chain_count}]
-    set last [expr {($chain + 1) * $total / $::scan_chain_count - 1}]
-    set stripe [lrange $units $first $last]
-    set middle [expr {[llength $stripe] / 2}]
-    set north [lsort -integer -index 1 [lrange $stripe 0 [expr {$middle - 1}]]]
-    set south [lsort -integer -decreasing -index 1 [lrange $stripe $middle end]]
-    set order [concat $north $south]
+    set order [lindex $stripes $chain]
     foreach inst $blocks {
       set order [insert_block_segment $order $inst $chain]
     }
-
-    set members [connect_top_chain $chain $order]
-    lappend lengths $members
+    lappend lengths [connect_top_chain $chain $order]
   }
   puts "scan: top cells on each chain $lengths, [llength $blocks] block segments on each"
   return $lengths
@@ -84,16 +59,7 @@ proc insert_block_segment {order inst chain} {
 
 proc connect_top_chain {chain order} {
   set block [ord::get_db_block]
-  set scan_in [$block findBTerm "$::scan_in_port\[$chain\]"]
-  set scan_out [$block findBTerm "$::scan_out_port\[$chain\]"]
-  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-    error "scan ports of chain $chain are missing"
-  }
-  set previous_net [$scan_in getNet]
-  if {$previous_net eq "NULL"} {
-    set previous_net [odb::dbNet_create $block "$::scan_in_port\[$chain\]"]
-    $scan_in connect $previous_net
-  }
+  set previous_net [scan_input_net $chain]
   # Once the ports are buffered, the chain starts behind the input's buffer.
   set port_buffer [port_buffer_on $previous_net]
   if {$port_buffer ne ""} {
@@ -119,7 +85,7 @@ proc connect_top_chain {chain order} {
 
   # Once the ports are buffered, the chain ends on the output's buffer,
   # whose input the new stitch has left open.
-  set old_net [$scan_out getNet]
+  set old_net [[$block findBTerm "$::scan_out_port\[$chain\]"] getNet]
   if {$old_net ne "NULL"} {
     set driver [output_port_buffer $old_net]
     if {$driver ne ""} {
@@ -127,13 +93,7 @@ proc connect_top_chain {chain order} {
       return $members
     }
   }
-  # The RTL ties the scan outputs low. The tie cell and its buffer go, because
-  # the old net keeps the port's name.
-  if {$old_net ne "NULL"} {
-    $scan_out disconnect
-    remove_constant_driver $old_net
-  }
-  $scan_out connect $previous_net
+  connect_scan_output $chain $previous_net
   return $members
 }
 

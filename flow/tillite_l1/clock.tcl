@@ -861,3 +861,12 @@ foreach iterm [concat $sampler_clock_pins $bank_clock_pins] {
   puts [format "clock: %s %.1f ps at SS" [iterm_name $iterm] [clock_arrival [iterm_name $iterm]]]
 }
 puts [format "clock: %d port flops %.1f ps at SS" [llength $port_flops] [mean_arrival $port_flops]]
+
+# SCAN CHAINS ALONG THE LEAVES
+# The chains are stitched again once the tree's buffers are legal.
+detailed_placement
+global_connect
+source flow/lib/scan.tcl
+source flow/lib/top_scan.tcl
+source flow/lib/top_restitch.tcl
+restitch_top_chains_by_leaf [lmap index {0 1 2 3} {bank_of $index}]

@@ -1,15 +1,6 @@
-# SUPPLIES
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-# CORE GRID
+# CORE STRAPS
 # Rails and M5 straps serve the top's own rows, as in the bank. M8 and M9 run
 # over the whole die and carry the supply from the feed points.
-define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $m5_strap_pitch -offset $m5_strap_offset -starts_with GROUND
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width \

@@ -58,19 +58,6 @@ top_reports:   $(foreach stage,3_place 4_cts 5_1_grt final,$(TOP_BUILD)/reports/
 top_picture:   $(TOP_BUILD)/final_layout.png
 top_all:       views top_reports top_gds top_picture
 
-# STAGE RUNNER
-# top_stage LOG_DIR,STAGE,COMMAND. A constraint that matches nothing is only
-# a warning to the timer, so the log is searched for it.
-define top_stage
-	@mkdir -p $(1)
-	@echo "$(TOP): $(2)"
-	@start=$$(date +%s); \
-	$(3) > $(1)/$(2).log 2>&1 || { tail -20 $(1)/$(2).log; exit 1; }; \
-	echo "$(2) $$(( $$(date +%s) - start )) s" > $(1)/$(2).time
-	@! grep "WARNING STA-.* not found" $(1)/$(2).log
-	@cat $(1)/$(2).time
-endef
-
 $(TOP_BUILD)/.%.sum: FORCE
 	@mkdir -p $(@D)
 	@STAMP_TEXT="$(TOP_STAMP)" flow/lib/stamp.sh $@ $(filter-out FORCE,$^)
@@ -82,100 +69,100 @@ $(VIEWS)/.%.sum: FORCE
 # BANK VIEWS
 $(VIEWS)/.lef.sum: flow/lib/abstract_lef.tcl $(VIEW_LIBRARY)
 $(VIEWS)/l1_bank.lef: $(VIEWS)/.lef.sum
-	$(call top_stage,$(VIEWS)/logs,lef,$(VIEW_ENV) ABSTRACT_LEF=$@ $(TOP_OPENROAD) flow/lib/abstract_lef.tcl)
+	$(call run_stage,$(VIEWS)/logs,lef,$(VIEW_ENV) ABSTRACT_LEF=$@ $(TOP_OPENROAD) flow/lib/abstract_lef.tcl)
 
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/.liberty_$(corner).sum): \
 	flow/lib/abstract_liberty.tcl $(VIEW_LIBRARY) $(BANK_SDC)
 $(VIEWS)/l1_bank_%.lib: $(VIEWS)/.liberty_%.sum
-	$(call top_stage,$(VIEWS)/logs,liberty_$*,$(VIEW_ENV) ABSTRACT_CORNER=$* ABSTRACT_LIBERTY=$@ \
+	$(call run_stage,$(VIEWS)/logs,liberty_$*,$(VIEW_ENV) ABSTRACT_CORNER=$* ABSTRACT_LIBERTY=$@ \
 	  $(TOP_OPENROAD) flow/lib/abstract_liberty.tcl)
 
 # TOP STAGES
 $(TOP_BUILD)/.synth.sum: flow/lib/synth.tcl flow/lib/top_synth.tcl $(TOP_SETUP) $(TOP_RTL_FILES)
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/.synth.sum
-	$(call top_stage,$(TOP_LOGS),synth,$(TOP_ENV) TMPDIR=/tmp yosys -q -c flow/lib/top_synth.tcl)
+	$(call run_stage,$(TOP_LOGS),synth,$(TOP_ENV) TMPDIR=/tmp yosys -q -c flow/lib/top_synth.tcl)
 	cp $@ $(TOP_BUILD)/synth.v
 
 $(TOP_BUILD)/.floorplan.sum: $(TOP_BUILD)/1_synth.v flow/lib/floorplan.tcl flow/$(TOP)/floorplan.tcl \
 	$(TOP_LIBRARY) $(TOP_FLOORPLAN)
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/.floorplan.sum
-	$(call top_stage,$(TOP_LOGS),floorplan,$(TOP_ENV) $(TOP_OPENROAD) flow/lib/floorplan.tcl)
+	$(call run_stage,$(TOP_LOGS),floorplan,$(TOP_ENV) $(TOP_OPENROAD) flow/lib/floorplan.tcl)
 
-$(TOP_BUILD)/.pdn.sum: $(TOP_BUILD)/2_1_floorplan.odb flow/lib/top_pdn.tcl flow/$(TOP)/pdn.tcl \
+$(TOP_BUILD)/.pdn.sum: $(TOP_BUILD)/2_1_floorplan.odb flow/lib/pdn.tcl flow/$(TOP)/pdn.tcl \
 	flow/$(TOP)/pdn_joints.tcl \
 	$(TOP_LIBRARY) $(TOP_FLOORPLAN)
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/.pdn.sum
-	$(call top_stage,$(TOP_LOGS),pdn,$(TOP_ENV) $(TOP_OPENROAD) flow/lib/top_pdn.tcl)
+	$(call run_stage,$(TOP_LOGS),pdn,$(TOP_ENV) $(TOP_OPENROAD) flow/lib/pdn.tcl)
 
 $(TOP_BUILD)/.gplace.sum: $(TOP_BUILD)/2_floorplan.odb flow/lib/top_global_place.tcl flow/lib/scan.tcl \
 	flow/lib/top_scan.tcl flow/$(TOP)/fences.tcl flow/$(TOP)/port_cells.tcl flow/$(TOP)/bank_pin_cells.tcl \
 	flow/lib/spare_cells.tcl \
 	$(TOP_LIBRARY) $(TOP_CONSTRAINTS)
 $(TOP_BUILD)/3_1_gplace.odb: $(TOP_BUILD)/.gplace.sum
-	$(call top_stage,$(TOP_LOGS),gplace,$(TOP_ENV) $(TOP_OPENROAD) flow/lib/top_global_place.tcl)
+	$(call run_stage,$(TOP_LOGS),gplace,$(TOP_ENV) $(TOP_OPENROAD) flow/lib/top_global_place.tcl)
 
 $(TOP_BUILD)/.resize.sum: $(TOP_BUILD)/3_1_gplace.odb flow/lib/resize.tcl $(TOP_LIBRARY) $(TOP_CONSTRAINTS)
 $(TOP_BUILD)/3_2_resize.odb: $(TOP_BUILD)/.resize.sum
-	$(call top_stage,$(TOP_LOGS),resize,$(TOP_ENV) $(TOP_OPENROAD) flow/lib/resize.tcl)
+	$(call run_stage,$(TOP_LOGS),resize,$(TOP_ENV) $(TOP_OPENROAD) flow/lib/resize.tcl)
 
 $(TOP_BUILD)/.place.sum: $(TOP_BUILD)/3_2_resize.odb flow/lib/detail_place.tcl $(TOP_LIBRARY)
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/.place.sum
-	$(call top_stage,$(TOP_LOGS),place,$(TOP_ENV) $(TOP_OPENROAD) flow/lib/detail_place.tcl)
+	$(call run_stage,$(TOP_LOGS),place,$(TOP_ENV) $(TOP_OPENROAD) flow/lib/detail_place.tcl)
 
 # CLOCK TREE AND REPAIR
 # The north and east regions' trees come first, in a session of their own.
 # The tree session then stitches the top's scan chains again along its leaves.
 # Each corner is then repaired in a session of its own: the tree and SS, hold
 # at FF, then SS again for the setup paths that the hold buffers slowed.
-$(TOP_BUILD)/.cts_regions.sum: $(TOP_BUILD)/3_place.odb flow/lib/top_clock.tcl flow/$(TOP)/clock.tcl \
+$(TOP_BUILD)/.cts_regions.sum: $(TOP_BUILD)/3_place.odb flow/lib/clock.tcl flow/$(TOP)/clock.tcl \
 	$(TOP_LIBRARY) $(TOP_CONSTRAINTS)
 $(TOP_BUILD)/4_0_regions.odb: $(TOP_BUILD)/.cts_regions.sum
-	$(call top_stage,$(TOP_LOGS),cts_regions,$(TOP_ENV) CLOCK_PART=regions $(TOP_OPENROAD) \
-	  flow/lib/top_clock.tcl)
+	$(call run_stage,$(TOP_LOGS),cts_regions,$(TOP_ENV) CLOCK_PART=regions $(TOP_OPENROAD) \
+	  flow/lib/clock.tcl)
 
-$(TOP_BUILD)/.cts_tree.sum: $(TOP_BUILD)/4_0_regions.odb flow/lib/top_clock.tcl flow/$(TOP)/clock.tcl \
+$(TOP_BUILD)/.cts_tree.sum: $(TOP_BUILD)/4_0_regions.odb flow/lib/clock.tcl flow/$(TOP)/clock.tcl \
 	flow/lib/scan.tcl flow/lib/top_scan.tcl flow/lib/top_restitch.tcl $(TOP_LIBRARY) $(TOP_CONSTRAINTS)
 $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/.cts_tree.sum
-	$(call top_stage,$(TOP_LOGS),cts_tree,$(TOP_ENV) CLOCK_PART=tree $(TOP_OPENROAD) flow/lib/top_clock.tcl)
+	$(call run_stage,$(TOP_LOGS),cts_tree,$(TOP_ENV) CLOCK_PART=tree $(TOP_OPENROAD) flow/lib/clock.tcl)
 
-$(TOP_BUILD)/.cts_hold.sum: $(TOP_BUILD)/4_1_cts.odb flow/lib/top_repair.tcl $(TOP_CORNERS) \
+$(TOP_BUILD)/.cts_hold.sum: $(TOP_BUILD)/4_1_cts.odb flow/lib/clock.tcl $(TOP_CORNERS) \
 	$(TOP_CONSTRAINTS)
 $(TOP_BUILD)/4_2_hold.odb: $(TOP_BUILD)/.cts_hold.sum
-	$(call top_stage,$(TOP_LOGS),cts_hold,$(TOP_ENV) REPAIR_CORNER=fast REPAIR_SOURCE=4_1_cts \
-	  REPAIR_TARGET=4_2_hold $(TOP_OPENROAD) flow/lib/top_repair.tcl)
+	$(call run_stage,$(TOP_LOGS),cts_hold,$(TOP_ENV) CLOCK_PART=repair REPAIR_CORNER=fast REPAIR_SOURCE=4_1_cts \
+	  REPAIR_TARGET=4_2_hold $(TOP_OPENROAD) flow/lib/clock.tcl)
 
 # The shift mode is repaired for hold at FF and SS too, each in a session of
 # its own, before the last functional session at SS.
 SHIFT_SDC := sdc/$(TOP)_shift.sdc
-$(TOP_BUILD)/.shift_fast.sum: $(TOP_BUILD)/4_2_hold.odb flow/lib/top_repair.tcl $(TOP_CORNERS) \
+$(TOP_BUILD)/.shift_fast.sum: $(TOP_BUILD)/4_2_hold.odb flow/lib/clock.tcl $(TOP_CORNERS) \
 	$(TOP_CONSTRAINTS) $(SHIFT_SDC)
 $(TOP_BUILD)/4_3_shift.odb: $(TOP_BUILD)/.shift_fast.sum
-	$(call top_stage,$(TOP_LOGS),shift_fast,$(TOP_ENV) REPAIR_CORNER=fast REPAIR_SDC=$(SHIFT_SDC) \
-	  REPAIR_SOURCE=4_2_hold REPAIR_TARGET=4_3_shift $(TOP_OPENROAD) flow/lib/top_repair.tcl)
+	$(call run_stage,$(TOP_LOGS),shift_fast,$(TOP_ENV) CLOCK_PART=repair REPAIR_CORNER=fast REPAIR_SDC=$(SHIFT_SDC) \
+	  REPAIR_SOURCE=4_2_hold REPAIR_TARGET=4_3_shift $(TOP_OPENROAD) flow/lib/clock.tcl)
 
-$(TOP_BUILD)/.shift_slow.sum: $(TOP_BUILD)/4_3_shift.odb flow/lib/top_repair.tcl $(TOP_LIBRARY) \
+$(TOP_BUILD)/.shift_slow.sum: $(TOP_BUILD)/4_3_shift.odb flow/lib/clock.tcl $(TOP_LIBRARY) \
 	$(TOP_CONSTRAINTS) $(SHIFT_SDC)
 $(TOP_BUILD)/4_4_shift.odb: $(TOP_BUILD)/.shift_slow.sum
-	$(call top_stage,$(TOP_LOGS),shift_slow,$(TOP_ENV) REPAIR_CORNER=slow REPAIR_SDC=$(SHIFT_SDC) \
-	  REPAIR_SOURCE=4_3_shift REPAIR_TARGET=4_4_shift $(TOP_OPENROAD) flow/lib/top_repair.tcl)
+	$(call run_stage,$(TOP_LOGS),shift_slow,$(TOP_ENV) CLOCK_PART=repair REPAIR_CORNER=slow REPAIR_SDC=$(SHIFT_SDC) \
+	  REPAIR_SOURCE=4_3_shift REPAIR_TARGET=4_4_shift $(TOP_OPENROAD) flow/lib/clock.tcl)
 
-$(TOP_BUILD)/.cts.sum: $(TOP_BUILD)/4_4_shift.odb flow/lib/top_repair.tcl $(TOP_LIBRARY) \
+$(TOP_BUILD)/.cts.sum: $(TOP_BUILD)/4_4_shift.odb flow/lib/clock.tcl $(TOP_LIBRARY) \
 	$(TOP_CONSTRAINTS)
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/.cts.sum
-	$(call top_stage,$(TOP_LOGS),cts,$(TOP_ENV) REPAIR_CORNER=slow REPAIR_SOURCE=4_4_shift \
-	  REPAIR_TARGET=4_cts $(TOP_OPENROAD) flow/lib/top_repair.tcl)
+	$(call run_stage,$(TOP_LOGS),cts,$(TOP_ENV) CLOCK_PART=repair REPAIR_CORNER=slow REPAIR_SOURCE=4_4_shift \
+	  REPAIR_TARGET=4_cts $(TOP_OPENROAD) flow/lib/clock.tcl)
 
-$(TOP_BUILD)/.groute.sum: $(TOP_BUILD)/4_cts.odb flow/lib/top_global_route.tcl flow/$(TOP)/route.tcl \
-	$(TOP_LIBRARY) $(TOP_CONSTRAINTS)
+$(TOP_BUILD)/.groute.sum: $(TOP_BUILD)/4_cts.odb flow/lib/global_route.tcl flow/$(TOP)/global_route.tcl \
+	flow/$(TOP)/route.tcl $(TOP_LIBRARY) $(TOP_CONSTRAINTS)
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/.groute.sum
-	$(call top_stage,$(TOP_LOGS),groute,$(TOP_ENV) QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) \
-	  flow/lib/top_global_route.tcl)
+	$(call run_stage,$(TOP_LOGS),groute,$(TOP_ENV) QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) \
+	  flow/lib/global_route.tcl)
 
 $(TOP_BUILD)/.route.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
 $(TOP_BUILD)/.route.sum: $(TOP_BUILD)/5_1_grt.odb flow/lib/top_detail_route.tcl flow/$(TOP)/route.tcl \
 	$(TOP_LIBRARY)
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/.route.sum
-	$(call top_stage,$(TOP_LOGS),route,$(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) \
+	$(call run_stage,$(TOP_LOGS),route,$(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) \
 	  $(ROUTE_OPENROAD) flow/lib/top_detail_route.tcl)
 
 # THRESHOLD-VOLTAGE ECO
@@ -184,12 +171,12 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/.route.sum
 # takes back any swap on a path that then misses hold.
 $(TOP_BUILD)/.vt_setup.sum: $(TOP_BUILD)/5_route.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS)
 $(TOP_BUILD)/5_3_vt.odb: $(TOP_BUILD)/.vt_setup.sum
-	$(call top_stage,$(TOP_LOGS),vt_setup,$(TOP_ENV) ECO_CORNER=slow ECO_SOURCE=5_route \
+	$(call run_stage,$(TOP_LOGS),vt_setup,$(TOP_ENV) ECO_CORNER=slow ECO_SOURCE=5_route \
 	  ECO_TARGET=5_3_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
 
 $(TOP_BUILD)/.vt_hold.sum: $(TOP_BUILD)/5_3_vt.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS)
 $(TOP_BUILD)/5_4_vt.odb: $(TOP_BUILD)/.vt_hold.sum
-	$(call top_stage,$(TOP_LOGS),vt_hold,$(TOP_ENV) ECO_CORNER=fast ECO_SOURCE=5_3_vt \
+	$(call run_stage,$(TOP_LOGS),vt_hold,$(TOP_ENV) ECO_CORNER=fast ECO_SOURCE=5_3_vt \
 	  ECO_TARGET=5_4_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
 
 # ECO
@@ -202,25 +189,25 @@ ECO_ENV := $(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) ECO_SPEF=5_3_vt
 $(TOP_BUILD)/.eco_skew.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
 $(TOP_BUILD)/.eco_skew.sum: $(TOP_BUILD)/5_4_vt.odb $(ECO_INPUTS) flow/$(TOP)/port_skew.tcl
 $(TOP_BUILD)/5_5_skew.odb: $(TOP_BUILD)/.eco_skew.sum
-	$(call top_stage,$(TOP_LOGS),eco_skew,$(ECO_ENV) ECO_CORNER=slow ECO_PART=skew \
+	$(call run_stage,$(TOP_LOGS),eco_skew,$(ECO_ENV) ECO_CORNER=slow ECO_PART=skew \
 	  ECO_SOURCE=5_4_vt ECO_TARGET=5_5_skew $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
 
 $(TOP_BUILD)/.eco_hold.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
 $(TOP_BUILD)/.eco_hold.sum: $(TOP_BUILD)/5_5_skew.odb $(ECO_INPUTS)
 $(TOP_BUILD)/5_6_hold.odb: $(TOP_BUILD)/.eco_hold.sum
-	$(call top_stage,$(TOP_LOGS),eco_hold,$(ECO_ENV) ECO_CORNER=fast ECO_PART=hold \
+	$(call run_stage,$(TOP_LOGS),eco_hold,$(ECO_ENV) ECO_CORNER=fast ECO_PART=hold \
 	  ECO_SOURCE=5_5_skew ECO_TARGET=5_6_hold $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
 
 $(TOP_BUILD)/.eco_shift.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
 $(TOP_BUILD)/.eco_shift.sum: $(TOP_BUILD)/5_6_hold.odb $(ECO_INPUTS) $(SHIFT_SDC)
 $(TOP_BUILD)/5_7_shift.odb: $(TOP_BUILD)/.eco_shift.sum
-	$(call top_stage,$(TOP_LOGS),eco_shift,$(ECO_ENV) ECO_CORNER=fast ECO_PART=hold ECO_SDC=$(SHIFT_SDC) \
+	$(call run_stage,$(TOP_LOGS),eco_shift,$(ECO_ENV) ECO_CORNER=fast ECO_PART=hold ECO_SDC=$(SHIFT_SDC) \
 	  ECO_SOURCE=5_6_hold ECO_TARGET=5_7_shift $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
 
 $(TOP_BUILD)/.eco.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
 $(TOP_BUILD)/.eco.sum: $(TOP_BUILD)/5_7_shift.odb $(ECO_INPUTS)
 $(TOP_BUILD)/5_8_eco.odb: $(TOP_BUILD)/.eco.sum
-	$(call top_stage,$(TOP_LOGS),eco,$(ECO_ENV) ECO_CORNER=slow ECO_PART=final \
+	$(call run_stage,$(TOP_LOGS),eco,$(ECO_ENV) ECO_CORNER=slow ECO_PART=final \
 	  ECO_SOURCE=5_7_shift ECO_TARGET=5_8_eco $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
 
 # The threshold-voltage stage runs again on the repaired layout, since the
@@ -228,13 +215,13 @@ $(TOP_BUILD)/5_8_eco.odb: $(TOP_BUILD)/.eco.sum
 $(TOP_BUILD)/.vt_eco_setup.sum: $(TOP_BUILD)/5_8_eco.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) \
 	$(TOP_CONSTRAINTS)
 $(TOP_BUILD)/5_9_vt.odb: $(TOP_BUILD)/.vt_eco_setup.sum
-	$(call top_stage,$(TOP_LOGS),vt_eco_setup,$(TOP_ENV) ECO_CORNER=slow ECO_SOURCE=5_8_eco \
+	$(call run_stage,$(TOP_LOGS),vt_eco_setup,$(TOP_ENV) ECO_CORNER=slow ECO_SOURCE=5_8_eco \
 	  ECO_TARGET=5_9_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
 
 $(TOP_BUILD)/.vt_eco_hold.sum: $(TOP_BUILD)/5_9_vt.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) \
 	$(TOP_CONSTRAINTS)
 $(TOP_BUILD)/5_10_vt.odb: $(TOP_BUILD)/.vt_eco_hold.sum
-	$(call top_stage,$(TOP_LOGS),vt_eco_hold,$(TOP_ENV) ECO_CORNER=fast ECO_SOURCE=5_9_vt \
+	$(call run_stage,$(TOP_LOGS),vt_eco_hold,$(TOP_ENV) ECO_CORNER=fast ECO_SOURCE=5_9_vt \
 	  ECO_TARGET=5_10_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
 
 # Port registers that still come late lie far from their clock leaf: each
@@ -243,7 +230,7 @@ $(TOP_BUILD)/.port_move.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREAD
 $(TOP_BUILD)/.port_move.sum: $(TOP_BUILD)/5_10_vt.odb flow/lib/top_port_move.tcl flow/$(TOP)/port_skew.tcl \
 	flow/$(TOP)/route.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS)
 $(TOP_BUILD)/5_11_move.odb: $(TOP_BUILD)/.port_move.sum
-	$(call top_stage,$(TOP_LOGS),port_move,$(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) ECO_SPEF=5_9_vt \
+	$(call run_stage,$(TOP_LOGS),port_move,$(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) ECO_SPEF=5_9_vt \
 	  ECO_SOURCE=5_10_vt ECO_TARGET=5_11_move $(ROUTE_OPENROAD) flow/lib/top_port_move.tcl)
 
 # SECOND ECO ROUND
@@ -255,26 +242,26 @@ $(TOP_BUILD)/5_11_move.odb: $(TOP_BUILD)/.port_move.sum
 $(TOP_BUILD)/.vt_round_setup.sum: $(TOP_BUILD)/5_11_move.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) \
 	$(TOP_CONSTRAINTS)
 $(TOP_BUILD)/5_12_vt.odb: $(TOP_BUILD)/.vt_round_setup.sum
-	$(call top_stage,$(TOP_LOGS),vt_round_setup,$(TOP_ENV) ECO_CORNER=slow ECO_SOURCE=5_11_move \
+	$(call run_stage,$(TOP_LOGS),vt_round_setup,$(TOP_ENV) ECO_CORNER=slow ECO_SOURCE=5_11_move \
 	  ECO_TARGET=5_12_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
 
 $(TOP_BUILD)/.vt_round_hold.sum: $(TOP_BUILD)/5_12_vt.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) \
 	$(TOP_CONSTRAINTS)
 $(TOP_BUILD)/5_13_vt.odb: $(TOP_BUILD)/.vt_round_hold.sum
-	$(call top_stage,$(TOP_LOGS),vt_round_hold,$(TOP_ENV) ECO_CORNER=fast ECO_SOURCE=5_12_vt \
+	$(call run_stage,$(TOP_LOGS),vt_round_hold,$(TOP_ENV) ECO_CORNER=fast ECO_SOURCE=5_12_vt \
 	  ECO_TARGET=5_13_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
 
 ROUND_ENV := $(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) ECO_SPEF=5_12_vt
 $(TOP_BUILD)/.round_shift.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
 $(TOP_BUILD)/.round_shift.sum: $(TOP_BUILD)/5_13_vt.odb $(ECO_INPUTS) $(SHIFT_SDC)
 $(TOP_BUILD)/5_14_shift.odb: $(TOP_BUILD)/.round_shift.sum
-	$(call top_stage,$(TOP_LOGS),round_shift,$(ROUND_ENV) ECO_CORNER=fast ECO_PART=hold \
+	$(call run_stage,$(TOP_LOGS),round_shift,$(ROUND_ENV) ECO_CORNER=fast ECO_PART=hold \
 	  ECO_SDC=$(SHIFT_SDC) ECO_SOURCE=5_13_vt ECO_TARGET=5_14_shift $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
 
 $(TOP_BUILD)/.round_eco.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
 $(TOP_BUILD)/.round_eco.sum: $(TOP_BUILD)/5_14_shift.odb $(ECO_INPUTS)
 $(TOP_BUILD)/5_15_eco.odb: $(TOP_BUILD)/.round_eco.sum
-	$(call top_stage,$(TOP_LOGS),round_eco,$(ROUND_ENV) ECO_CORNER=slow ECO_PART=final \
+	$(call run_stage,$(TOP_LOGS),round_eco,$(ROUND_ENV) ECO_CORNER=slow ECO_PART=final \
 	  ECO_SOURCE=5_14_shift ECO_TARGET=5_15_eco $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
 
 # THIRD ECO ROUND
@@ -289,13 +276,13 @@ $(TOP_BUILD)/5_15_eco.odb: $(TOP_BUILD)/.round_eco.sum
 $(TOP_BUILD)/.vt_third_setup.sum: $(TOP_BUILD)/5_15_eco.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) \
 	$(TOP_CONSTRAINTS)
 $(TOP_BUILD)/5_16_vt.odb: $(TOP_BUILD)/.vt_third_setup.sum
-	$(call top_stage,$(TOP_LOGS),vt_third_setup,$(TOP_ENV) ECO_CORNER=slow ECO_SOURCE=5_15_eco \
+	$(call run_stage,$(TOP_LOGS),vt_third_setup,$(TOP_ENV) ECO_CORNER=slow ECO_SOURCE=5_15_eco \
 	  ECO_TARGET=5_16_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
 
 $(TOP_BUILD)/.vt_third_hold.sum: $(TOP_BUILD)/5_16_vt.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) \
 	$(TOP_CONSTRAINTS)
 $(TOP_BUILD)/5_17_vt.odb: $(TOP_BUILD)/.vt_third_hold.sum
-	$(call top_stage,$(TOP_LOGS),vt_third_hold,$(TOP_ENV) ECO_CORNER=fast ECO_SOURCE=5_16_vt \
+	$(call run_stage,$(TOP_LOGS),vt_third_hold,$(TOP_ENV) ECO_CORNER=fast ECO_SOURCE=5_16_vt \
 	  ECO_TARGET=5_17_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
 
 THIRD_INPUTS := flow/lib/top_round_eco.tcl flow/$(TOP)/route.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS) $(SHIFT_SDC)
@@ -303,19 +290,19 @@ THIRD_ENV := $(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) ECO_SPEF=5_16_vt
 $(TOP_BUILD)/.third_slew.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
 $(TOP_BUILD)/.third_slew.sum: $(TOP_BUILD)/5_17_vt.odb $(THIRD_INPUTS)
 $(TOP_BUILD)/5_18_slew.odb: $(TOP_BUILD)/.third_slew.sum
-	$(call top_stage,$(TOP_LOGS),third_slew,$(THIRD_ENV) ECO_CORNER=slow ECO_PART=slew ECO_SDC=$(TOP_SDC) \
+	$(call run_stage,$(TOP_LOGS),third_slew,$(THIRD_ENV) ECO_CORNER=slow ECO_PART=slew ECO_SDC=$(TOP_SDC) \
 	  ECO_SOURCE=5_17_vt ECO_TARGET=5_18_slew $(ROUTE_OPENROAD) flow/lib/top_round_eco.tcl)
 
 $(TOP_BUILD)/.third_hold.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
 $(TOP_BUILD)/.third_hold.sum: $(TOP_BUILD)/5_18_slew.odb $(THIRD_INPUTS)
 $(TOP_BUILD)/5_19_hold.odb: $(TOP_BUILD)/.third_hold.sum
-	$(call top_stage,$(TOP_LOGS),third_hold,$(THIRD_ENV) ECO_CORNER=fast ECO_PART=hold ECO_SDC=$(TOP_SDC) \
+	$(call run_stage,$(TOP_LOGS),third_hold,$(THIRD_ENV) ECO_CORNER=fast ECO_PART=hold ECO_SDC=$(TOP_SDC) \
 	  ECO_SOURCE=5_18_slew ECO_TARGET=5_19_hold $(ROUTE_OPENROAD) flow/lib/top_round_eco.tcl)
 
 $(TOP_BUILD)/.third_shift.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
 $(TOP_BUILD)/.third_shift.sum: $(TOP_BUILD)/5_19_hold.odb $(THIRD_INPUTS)
 $(TOP_BUILD)/5_20_shift.odb: $(TOP_BUILD)/.third_shift.sum
-	$(call top_stage,$(TOP_LOGS),third_shift,$(THIRD_ENV) ECO_CORNER=fast ECO_PART=hold ECO_SDC=$(SHIFT_SDC) \
+	$(call run_stage,$(TOP_LOGS),third_shift,$(THIRD_ENV) ECO_CORNER=fast ECO_PART=hold ECO_SDC=$(SHIFT_SDC) \
 	  ECO_SOURCE=5_19_hold ECO_TARGET=5_20_shift $(ROUTE_OPENROAD) flow/lib/top_round_eco.tcl)
 
 $(TOP_BUILD)/.third_route.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
@@ -325,7 +312,7 @@ $(TOP_BUILD)/.third_route.sum: $(TOP_BUILD)/5_20_shift.odb $(THIRD_INPUTS)
 # the next of three sessions starts from the list.
 $(TOP_BUILD)/5_21_route.odb: $(TOP_BUILD)/.third_route.sum
 	@rm -f $(TOP_BUILD)/5_21_route.unroute
-	$(call top_stage,$(TOP_LOGS),third_route,for attempt in 1 2 3; do $(THIRD_ENV) ECO_CORNER=slow \
+	$(call run_stage,$(TOP_LOGS),third_route,for attempt in 1 2 3; do $(THIRD_ENV) ECO_CORNER=slow \
 	  ECO_PART=route ECO_SDC=$(TOP_SDC) ECO_SOURCE=5_20_shift ECO_TARGET=5_21_route \
 	  $(ROUTE_OPENROAD) flow/lib/top_round_eco.tcl && break; \
 	  test $$attempt -lt 3 && test -s $(TOP_BUILD)/5_21_route.unroute || exit 1; done)
@@ -342,32 +329,32 @@ $(TOP_BUILD)/5_21_route.odb: $(TOP_BUILD)/.third_route.sum
 FOURTH_ENV := $(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) ECO_SPEF=5_22_rc
 $(TOP_BUILD)/.fourth_rc.sum: $(TOP_BUILD)/5_21_route.odb flow/lib/top_extract.tcl $(TOP_SETUP) flow/lib/util.tcl
 $(TOP_BUILD)/5_22_rc.spef: $(TOP_BUILD)/.fourth_rc.sum
-	$(call top_stage,$(TOP_LOGS),fourth_rc,$(TOP_ENV) EXTRACT_SOURCE=5_21_route EXTRACT_TARGET=5_22_rc \
+	$(call run_stage,$(TOP_LOGS),fourth_rc,$(TOP_ENV) EXTRACT_SOURCE=5_21_route EXTRACT_TARGET=5_22_rc \
 	  $(TOP_OPENROAD) flow/lib/top_extract.tcl)
 
 $(TOP_BUILD)/.fourth_path.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
 $(TOP_BUILD)/.fourth_path.sum: $(TOP_BUILD)/5_21_route.odb $(TOP_BUILD)/5_22_rc.spef $(THIRD_INPUTS)
 $(TOP_BUILD)/5_23_path.odb: $(TOP_BUILD)/.fourth_path.sum
-	$(call top_stage,$(TOP_LOGS),fourth_path,$(FOURTH_ENV) ECO_CORNER=slow ECO_PART=path ECO_SDC=$(TOP_SDC) \
+	$(call run_stage,$(TOP_LOGS),fourth_path,$(FOURTH_ENV) ECO_CORNER=slow ECO_PART=path ECO_SDC=$(TOP_SDC) \
 	  ECO_SOURCE=5_21_route ECO_TARGET=5_23_path $(ROUTE_OPENROAD) flow/lib/top_round_eco.tcl)
 
 $(TOP_BUILD)/.fourth_hold.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
 $(TOP_BUILD)/.fourth_hold.sum: $(TOP_BUILD)/5_23_path.odb $(TOP_BUILD)/5_22_rc.spef $(THIRD_INPUTS)
 $(TOP_BUILD)/5_24_hold.odb: $(TOP_BUILD)/.fourth_hold.sum
-	$(call top_stage,$(TOP_LOGS),fourth_hold,$(FOURTH_ENV) ECO_CORNER=fast ECO_PART=hold ECO_SDC=$(TOP_SDC) \
+	$(call run_stage,$(TOP_LOGS),fourth_hold,$(FOURTH_ENV) ECO_CORNER=fast ECO_PART=hold ECO_SDC=$(TOP_SDC) \
 	  ECO_SOURCE=5_23_path ECO_TARGET=5_24_hold $(ROUTE_OPENROAD) flow/lib/top_round_eco.tcl)
 
 $(TOP_BUILD)/.fourth_shift.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
 $(TOP_BUILD)/.fourth_shift.sum: $(TOP_BUILD)/5_24_hold.odb $(TOP_BUILD)/5_22_rc.spef $(THIRD_INPUTS)
 $(TOP_BUILD)/5_25_shift.odb: $(TOP_BUILD)/.fourth_shift.sum
-	$(call top_stage,$(TOP_LOGS),fourth_shift,$(FOURTH_ENV) ECO_CORNER=fast ECO_PART=hold ECO_SDC=$(SHIFT_SDC) \
+	$(call run_stage,$(TOP_LOGS),fourth_shift,$(FOURTH_ENV) ECO_CORNER=fast ECO_PART=hold ECO_SDC=$(SHIFT_SDC) \
 	  ECO_SOURCE=5_24_hold ECO_TARGET=5_25_shift $(ROUTE_OPENROAD) flow/lib/top_round_eco.tcl)
 
 $(TOP_BUILD)/.fourth_route.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
 $(TOP_BUILD)/.fourth_route.sum: $(TOP_BUILD)/5_25_shift.odb $(TOP_BUILD)/5_22_rc.spef $(THIRD_INPUTS)
 $(TOP_BUILD)/5_26_route.odb: $(TOP_BUILD)/.fourth_route.sum
 	@rm -f $(TOP_BUILD)/5_26_route.unroute
-	$(call top_stage,$(TOP_LOGS),fourth_route,for attempt in 1 2 3; do $(FOURTH_ENV) ECO_CORNER=slow \
+	$(call run_stage,$(TOP_LOGS),fourth_route,for attempt in 1 2 3; do $(FOURTH_ENV) ECO_CORNER=slow \
 	  ECO_PART=route ECO_SDC=$(TOP_SDC) ECO_SOURCE=5_25_shift ECO_TARGET=5_26_route \
 	  $(ROUTE_OPENROAD) flow/lib/top_round_eco.tcl && break; \
 	  test $$attempt -lt 3 && test -s $(TOP_BUILD)/5_26_route.unroute || exit 1; done)
@@ -375,19 +362,19 @@ $(TOP_BUILD)/5_26_route.odb: $(TOP_BUILD)/.fourth_route.sum
 TOP_ROUTED := 5_26_route
 $(TOP_BUILD)/.fill.sum: $(TOP_BUILD)/$(TOP_ROUTED).odb flow/lib/fill.tcl $(TOP_LIBRARY)
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/.fill.sum
-	$(call top_stage,$(TOP_LOGS),fill,$(TOP_ENV) FILL_SOURCE=$(TOP_ROUTED) $(TOP_OPENROAD) flow/lib/fill.tcl)
+	$(call run_stage,$(TOP_LOGS),fill,$(TOP_ENV) FILL_SOURCE=$(TOP_ROUTED) $(TOP_OPENROAD) flow/lib/fill.tcl)
 
 # The banks are streamed from their own GDS, so the top's GDS waits for it.
-$(TOP_BUILD)/.gds.sum: $(TOP_BUILD)/final.odb flow/$(TOP)/gds.py $(VIEWS)/l1_bank.lef $(wildcard $(BANK_GDS))
+$(TOP_BUILD)/.gds.sum: $(TOP_BUILD)/final.odb flow/lib/gds.py $(VIEWS)/l1_bank.lef $(wildcard $(BANK_GDS))
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/.gds.sum
 	@test -f $(BANK_GDS) || { echo "$(TOP): no $(BANK_GDS), so the top's GDS is not streamed"; exit 1; }
-	$(call top_stage,$(TOP_LOGS),gds,$(TOP_ENV) $(PYTHON_EXE) flow/$(TOP)/gds.py \
-	  $(TOP_BUILD)/final.def $(BANK_GDS) $(VIEWS)/l1_bank.lef $@)
+	$(call run_stage,$(TOP_LOGS),gds,$(TOP_ENV) $(PYTHON_EXE) flow/lib/gds.py \
+	  $(TOP_BUILD)/final.def $@ fakeram7_64x256 --block $(VIEWS)/l1_bank.lef $(BANK_GDS))
 
 # The routed layout's picture, for the run records.
 $(TOP_BUILD)/.picture.sum: $(TOP_BUILD)/final.odb flow/lib/layout_picture.tcl
 $(TOP_BUILD)/final_layout.png: $(TOP_BUILD)/.picture.sum
-	$(call top_stage,$(TOP_LOGS),picture,PICTURE_SOURCE=$(TOP_BUILD)/final.odb PICTURE_TARGET=$@ \
+	$(call run_stage,$(TOP_LOGS),picture,PICTURE_SOURCE=$(TOP_BUILD)/final.odb PICTURE_TARGET=$@ \
 	  QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) flow/lib/layout_picture.tcl)
 
 # REPORTS
@@ -401,10 +388,10 @@ $(TOP_BUILD)/.report_4_cts.sum: $(TOP_BUILD)/4_cts.odb
 $(TOP_BUILD)/.report_5_1_grt.sum: $(TOP_BUILD)/5_1_grt.odb
 $(TOP_BUILD)/.report_final.sum: $(TOP_BUILD)/final.odb
 $(foreach stage,3_place 4_cts 5_1_grt final,$(TOP_BUILD)/.report_$(stage).sum): \
-	flow/lib/top_report.tcl flow/lib/scan.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS)
+	flow/lib/top_report.tcl flow/lib/report_util.tcl flow/lib/scan.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS)
 report_corners = $(if $(filter 3_place,$(1)),slow,slow fast typical)
 $(TOP_BUILD)/reports/%.txt: $(TOP_BUILD)/.report_%.sum
-	$(call top_stage,$(TOP_LOGS),report_$*,for corner in $(call report_corners,$*); do \
+	$(call run_stage,$(TOP_LOGS),report_$*,for corner in $(call report_corners,$*); do \
 	  $(TOP_ENV) REPORT_STAGE=$* REPORT_CORNER=$$corner QT_QPA_PLATFORM=offscreen \
 	  $(TOP_OPENROAD) flow/lib/top_report.tcl || exit 1; done)
 	cat $(foreach corner,$(call report_corners,$*),$(TOP_BUILD)/reports/$*_$(corner).txt) > $@
