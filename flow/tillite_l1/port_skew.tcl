@@ -248,3 +248,55 @@ proc balance_port_registers {} {
   }
   puts [format "skew: mean %.1f ps, worst port register offset %.1f ps at SS" $mean $worst]
 }
+
+# FAR REGISTERS
+# A port register that lies far from its clock leaf comes late at any level
+# of the tree that it hangs from: after the first route, the reset copy that
+# serves the east column's sampler was reached by 95 ps of wire at 283 ps of
+# slew. Such a register moves beside the driver of the net on its own branch
+# whose arrival is nearest the mean, and joins that net. The moved cells are
+# returned for legalizing.
+proc move_late_port_registers {} {
+  set registers [core_register_clock_pins]
+  set mean [skew_mean $registers]
+  set moved {}
+  foreach iterm [port_register_clock_pins] {
+    set arrival [skew_arrival $iterm]
+    if {$arrival - $mean <= $::skew_limit_ps} {
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [skew_branch $iterm] nets gated
+    if {$gated} {
+      puts [format "skew: %s at %.1f ps is behind a clock gate and stays" [$inst getName] $arrival]
+      continue
+    }
+    set best ""
+    foreach net $nets {
+      set driver [skew_driver $net]
+      if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+        continue
+      }
+      set out [skew_arrival $driver]
+      if {$best eq "" || abs($out - $mean) < abs([lindex $best 1] - $mean)} {
+        set best [list $net $out $driver]
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    lassign $best net out driver
+    $iterm disconnect
+    $iterm connect $net
+    $inst setLocation {*}[[$driver getInst] getLocation]
+    lappend moved $inst
+    puts [format "skew: %s from %.1f ps to beside %s (%.1f ps at its output), mean %.1f ps" \
+      [$inst getName] $arrival [[$driver getInst] getName] $out $mean]
+  }
+  skew_refresh
+  foreach inst $moved {
+    puts [format "skew: %s at %.1f ps after the move, mean %.1f ps" [$inst getName] \
+      [skew_arrival [$inst findITerm CLK]] [skew_mean $registers]]
+  }
+  return $moved
+}

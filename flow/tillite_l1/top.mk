@@ -50,7 +50,7 @@ top_report:    $(TOP_BUILD)/reports/3_place.txt
 top_cts:       $(TOP_BUILD)/4_cts.odb
 top_groute:    $(TOP_BUILD)/5_1_grt.odb
 top_route:     $(TOP_BUILD)/5_route.odb
-top_eco:       $(TOP_BUILD)/5_8_eco.odb
+top_eco:       $(TOP_BUILD)/5_11_route.odb
 top_vt:        $(TOP_BUILD)/5_4_vt.odb
 top_fill:      $(TOP_BUILD)/final.odb
 top_gds:       $(TOP_BUILD)/final.gds
@@ -192,187 +192,59 @@ $(TOP_BUILD)/5_4_vt.odb: $(TOP_BUILD)/.vt_hold.sum
 	$(call top_stage,$(TOP_LOGS),vt_hold,$(TOP_ENV) ECO_CORNER=fast ECO_SOURCE=5_3_vt \
 	  ECO_TARGET=5_4_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
 
-# ECO
-# The routed layout is repaired on its extracted parasitics (the SPEF of the
-# threshold-voltage stage), each corner in a session of its own: the port
-# registers' clocks at SS, hold at FF in the functional and the shift mode,
-# then slew at SS, whose session routes the changed nets.
-ECO_INPUTS := flow/lib/top_eco.tcl flow/$(TOP)/route.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS)
+# ECO ROUND
+# The routed layout is repaired on the SPEF that the threshold-voltage stage
+# extracted, one corner a session (flow/lib/top_eco.tcl): the port registers'
+# clocks, repeaters on the routed paths of long nets, slew on estimates for
+# the rest, and hold in the functional and the shift mode. The edit sessions
+# leave the nets that they change without wires, and one detailed route
+# routes them all.
+ECO_INPUTS := flow/lib/top_eco.tcl flow/$(TOP)/route.tcl flow/$(TOP)/port_skew.tcl $(TOP_CORNERS) \
+	$(TOP_CONSTRAINTS) $(SHIFT_SDC)
 ECO_ENV := $(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) ECO_SPEF=5_3_vt
-$(TOP_BUILD)/.eco_skew.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
-$(TOP_BUILD)/.eco_skew.sum: $(TOP_BUILD)/5_4_vt.odb $(ECO_INPUTS) flow/$(TOP)/port_skew.tcl
-$(TOP_BUILD)/5_5_skew.odb: $(TOP_BUILD)/.eco_skew.sum
-	$(call top_stage,$(TOP_LOGS),eco_skew,$(ECO_ENV) ECO_CORNER=slow ECO_PART=skew \
-	  ECO_SOURCE=5_4_vt ECO_TARGET=5_5_skew $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
 
-$(TOP_BUILD)/.eco_hold.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
-$(TOP_BUILD)/.eco_hold.sum: $(TOP_BUILD)/5_5_skew.odb $(ECO_INPUTS)
-$(TOP_BUILD)/5_6_hold.odb: $(TOP_BUILD)/.eco_hold.sum
-	$(call top_stage,$(TOP_LOGS),eco_hold,$(ECO_ENV) ECO_CORNER=fast ECO_PART=hold \
-	  ECO_SOURCE=5_5_skew ECO_TARGET=5_6_hold $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
+# eco_session PART,CORNER,SDC,SOURCE,TARGET
+define eco_session
+$(TOP_BUILD)/.eco_$(1).sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
+$(TOP_BUILD)/.eco_$(1).sum: $(TOP_BUILD)/$(4).odb $(ECO_INPUTS)
+$(TOP_BUILD)/$(5).odb: $(TOP_BUILD)/.eco_$(1).sum
+	$$(call top_stage,$(TOP_LOGS),eco_$(1),$(ECO_ENV) ECO_PART=$(1) ECO_CORNER=$(2) ECO_SDC=$(3) \
+	  ECO_SOURCE=$(4) ECO_TARGET=$(5) $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
+endef
+$(eval $(call eco_session,skew,slow,$(TOP_SDC),5_4_vt,5_5_skew))
+$(eval $(call eco_session,slew,slow,$(TOP_SDC),5_5_skew,5_6_slew))
+$(eval $(call eco_session,path,slow,$(TOP_SDC),5_6_slew,5_7_path))
+$(eval $(call eco_session,design,slow,$(TOP_SDC),5_7_path,5_8_design))
+$(eval $(call eco_session,hold,fast,$(TOP_SDC),5_8_design,5_9_hold))
+$(eval $(call eco_session,shift,fast,$(SHIFT_SDC),5_9_hold,5_10_shift))
 
-$(TOP_BUILD)/.eco_shift.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
-$(TOP_BUILD)/.eco_shift.sum: $(TOP_BUILD)/5_6_hold.odb $(ECO_INPUTS) $(SHIFT_SDC)
-$(TOP_BUILD)/5_7_shift.odb: $(TOP_BUILD)/.eco_shift.sum
-	$(call top_stage,$(TOP_LOGS),eco_shift,$(ECO_ENV) ECO_CORNER=fast ECO_PART=hold ECO_SDC=$(SHIFT_SDC) \
-	  ECO_SOURCE=5_6_hold ECO_TARGET=5_7_shift $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
-
-$(TOP_BUILD)/.eco.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
-$(TOP_BUILD)/.eco.sum: $(TOP_BUILD)/5_7_shift.odb $(ECO_INPUTS)
-$(TOP_BUILD)/5_8_eco.odb: $(TOP_BUILD)/.eco.sum
-	$(call top_stage,$(TOP_LOGS),eco,$(ECO_ENV) ECO_CORNER=slow ECO_PART=final \
-	  ECO_SOURCE=5_7_shift ECO_TARGET=5_8_eco $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
+# The route session writes each net that stopped the router (DRT-1231) to
+# 5_11_route.unroute and routes again; a second stop ends the session, and
+# the next of three sessions starts from the list.
+$(TOP_BUILD)/.eco_route.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
+$(TOP_BUILD)/.eco_route.sum: $(TOP_BUILD)/5_10_shift.odb $(ECO_INPUTS)
+$(TOP_BUILD)/5_11_route.odb: $(TOP_BUILD)/.eco_route.sum
+	@rm -f $(TOP_BUILD)/5_11_route.unroute
+	$(call top_stage,$(TOP_LOGS),eco_route,for attempt in 1 2 3; do $(ECO_ENV) ECO_PART=route \
+	  ECO_CORNER=slow ECO_SDC=$(TOP_SDC) ECO_SOURCE=5_10_shift ECO_TARGET=5_11_route \
+	  $(ROUTE_OPENROAD) flow/lib/top_eco.tcl && break; \
+	  test $$attempt -lt 3 && test -s $(TOP_BUILD)/5_11_route.unroute || exit 1; done)
 
 # The threshold-voltage stage runs again on the repaired layout, since the
 # hold sessions judge no setup at SS.
-$(TOP_BUILD)/.vt_eco_setup.sum: $(TOP_BUILD)/5_8_eco.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) \
+$(TOP_BUILD)/.vt_eco_setup.sum: $(TOP_BUILD)/5_11_route.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) \
 	$(TOP_CONSTRAINTS)
-$(TOP_BUILD)/5_9_vt.odb: $(TOP_BUILD)/.vt_eco_setup.sum
-	$(call top_stage,$(TOP_LOGS),vt_eco_setup,$(TOP_ENV) ECO_CORNER=slow ECO_SOURCE=5_8_eco \
-	  ECO_TARGET=5_9_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
-
-$(TOP_BUILD)/.vt_eco_hold.sum: $(TOP_BUILD)/5_9_vt.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) \
-	$(TOP_CONSTRAINTS)
-$(TOP_BUILD)/5_10_vt.odb: $(TOP_BUILD)/.vt_eco_hold.sum
-	$(call top_stage,$(TOP_LOGS),vt_eco_hold,$(TOP_ENV) ECO_CORNER=fast ECO_SOURCE=5_9_vt \
-	  ECO_TARGET=5_10_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
-
-# Port registers that still come late lie far from their clock leaf: each
-# moves beside a clock driver at the mean, and its nets are routed again.
-$(TOP_BUILD)/.port_move.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
-$(TOP_BUILD)/.port_move.sum: $(TOP_BUILD)/5_10_vt.odb flow/lib/top_port_move.tcl flow/$(TOP)/port_skew.tcl \
-	flow/$(TOP)/route.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS)
-$(TOP_BUILD)/5_11_move.odb: $(TOP_BUILD)/.port_move.sum
-	$(call top_stage,$(TOP_LOGS),port_move,$(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) ECO_SPEF=5_9_vt \
-	  ECO_SOURCE=5_10_vt ECO_TARGET=5_11_move $(ROUTE_OPENROAD) flow/lib/top_port_move.tcl)
-
-# SECOND ECO ROUND
-# The first round's repairs ran on placement estimates for the nets that it
-# made, and its sign-off read 112 pins over the slew limit on long nets
-# through the channels and 0.9 ps of hold in the shift mode. The threshold
-# stage extracts the moved layout, and the ECO sessions repair the shift
-# mode's hold at FF and slew at SS on that extraction, and route again.
-$(TOP_BUILD)/.vt_round_setup.sum: $(TOP_BUILD)/5_11_move.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) \
-	$(TOP_CONSTRAINTS)
-$(TOP_BUILD)/5_12_vt.odb: $(TOP_BUILD)/.vt_round_setup.sum
-	$(call top_stage,$(TOP_LOGS),vt_round_setup,$(TOP_ENV) ECO_CORNER=slow ECO_SOURCE=5_11_move \
+$(TOP_BUILD)/5_12_vt.odb: $(TOP_BUILD)/.vt_eco_setup.sum
+	$(call top_stage,$(TOP_LOGS),vt_eco_setup,$(TOP_ENV) ECO_CORNER=slow ECO_SOURCE=5_11_route \
 	  ECO_TARGET=5_12_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
 
-$(TOP_BUILD)/.vt_round_hold.sum: $(TOP_BUILD)/5_12_vt.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) \
+$(TOP_BUILD)/.vt_eco_hold.sum: $(TOP_BUILD)/5_12_vt.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) \
 	$(TOP_CONSTRAINTS)
-$(TOP_BUILD)/5_13_vt.odb: $(TOP_BUILD)/.vt_round_hold.sum
-	$(call top_stage,$(TOP_LOGS),vt_round_hold,$(TOP_ENV) ECO_CORNER=fast ECO_SOURCE=5_12_vt \
+$(TOP_BUILD)/5_13_vt.odb: $(TOP_BUILD)/.vt_eco_hold.sum
+	$(call top_stage,$(TOP_LOGS),vt_eco_hold,$(TOP_ENV) ECO_CORNER=fast ECO_SOURCE=5_12_vt \
 	  ECO_TARGET=5_13_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
 
-ROUND_ENV := $(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) ECO_SPEF=5_12_vt
-$(TOP_BUILD)/.round_shift.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
-$(TOP_BUILD)/.round_shift.sum: $(TOP_BUILD)/5_13_vt.odb $(ECO_INPUTS) $(SHIFT_SDC)
-$(TOP_BUILD)/5_14_shift.odb: $(TOP_BUILD)/.round_shift.sum
-	$(call top_stage,$(TOP_LOGS),round_shift,$(ROUND_ENV) ECO_CORNER=fast ECO_PART=hold \
-	  ECO_SDC=$(SHIFT_SDC) ECO_SOURCE=5_13_vt ECO_TARGET=5_14_shift $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
-
-$(TOP_BUILD)/.round_eco.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
-$(TOP_BUILD)/.round_eco.sum: $(TOP_BUILD)/5_14_shift.odb $(ECO_INPUTS)
-$(TOP_BUILD)/5_15_eco.odb: $(TOP_BUILD)/.round_eco.sum
-	$(call top_stage,$(TOP_LOGS),round_eco,$(ROUND_ENV) ECO_CORNER=slow ECO_PART=final \
-	  ECO_SOURCE=5_14_shift ECO_TARGET=5_15_eco $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
-
-# THIRD ECO ROUND
-# The second round's sign-off read 89 pins over the slew limit, where its own
-# session, on placement estimates for the nets that it made, read none: the
-# extracted slew of those nets is 2 to 2.5 times the estimate, since they run
-# through the channels on M2 and M3 and round the banks. The threshold stage
-# extracts the routed layout again; a session at SS then gives each net still
-# near the limit repeaters on its own routed path (flow/lib/top_round_eco.tcl),
-# two sessions at FF repair hold in the functional and the shift mode on the
-# sign-off constraints, and a last session routes the changed nets.
-$(TOP_BUILD)/.vt_third_setup.sum: $(TOP_BUILD)/5_15_eco.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) \
-	$(TOP_CONSTRAINTS)
-$(TOP_BUILD)/5_16_vt.odb: $(TOP_BUILD)/.vt_third_setup.sum
-	$(call top_stage,$(TOP_LOGS),vt_third_setup,$(TOP_ENV) ECO_CORNER=slow ECO_SOURCE=5_15_eco \
-	  ECO_TARGET=5_16_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
-
-$(TOP_BUILD)/.vt_third_hold.sum: $(TOP_BUILD)/5_16_vt.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) \
-	$(TOP_CONSTRAINTS)
-$(TOP_BUILD)/5_17_vt.odb: $(TOP_BUILD)/.vt_third_hold.sum
-	$(call top_stage,$(TOP_LOGS),vt_third_hold,$(TOP_ENV) ECO_CORNER=fast ECO_SOURCE=5_16_vt \
-	  ECO_TARGET=5_17_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
-
-THIRD_INPUTS := flow/lib/top_round_eco.tcl flow/$(TOP)/route.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS) $(SHIFT_SDC)
-THIRD_ENV := $(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) ECO_SPEF=5_16_vt
-$(TOP_BUILD)/.third_slew.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
-$(TOP_BUILD)/.third_slew.sum: $(TOP_BUILD)/5_17_vt.odb $(THIRD_INPUTS)
-$(TOP_BUILD)/5_18_slew.odb: $(TOP_BUILD)/.third_slew.sum
-	$(call top_stage,$(TOP_LOGS),third_slew,$(THIRD_ENV) ECO_CORNER=slow ECO_PART=slew ECO_SDC=$(TOP_SDC) \
-	  ECO_SOURCE=5_17_vt ECO_TARGET=5_18_slew $(ROUTE_OPENROAD) flow/lib/top_round_eco.tcl)
-
-$(TOP_BUILD)/.third_hold.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
-$(TOP_BUILD)/.third_hold.sum: $(TOP_BUILD)/5_18_slew.odb $(THIRD_INPUTS)
-$(TOP_BUILD)/5_19_hold.odb: $(TOP_BUILD)/.third_hold.sum
-	$(call top_stage,$(TOP_LOGS),third_hold,$(THIRD_ENV) ECO_CORNER=fast ECO_PART=hold ECO_SDC=$(TOP_SDC) \
-	  ECO_SOURCE=5_18_slew ECO_TARGET=5_19_hold $(ROUTE_OPENROAD) flow/lib/top_round_eco.tcl)
-
-$(TOP_BUILD)/.third_shift.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
-$(TOP_BUILD)/.third_shift.sum: $(TOP_BUILD)/5_19_hold.odb $(THIRD_INPUTS)
-$(TOP_BUILD)/5_20_shift.odb: $(TOP_BUILD)/.third_shift.sum
-	$(call top_stage,$(TOP_LOGS),third_shift,$(THIRD_ENV) ECO_CORNER=fast ECO_PART=hold ECO_SDC=$(SHIFT_SDC) \
-	  ECO_SOURCE=5_19_hold ECO_TARGET=5_20_shift $(ROUTE_OPENROAD) flow/lib/top_round_eco.tcl)
-
-$(TOP_BUILD)/.third_route.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
-$(TOP_BUILD)/.third_route.sum: $(TOP_BUILD)/5_20_shift.odb $(THIRD_INPUTS)
-# The route session writes each net that stopped the router (DRT-1231) to
-# 5_21_route.unroute and routes again; a second stop ends the session, and
-# the next of three sessions starts from the list.
-$(TOP_BUILD)/5_21_route.odb: $(TOP_BUILD)/.third_route.sum
-	@rm -f $(TOP_BUILD)/5_21_route.unroute
-	$(call top_stage,$(TOP_LOGS),third_route,for attempt in 1 2 3; do $(THIRD_ENV) ECO_CORNER=slow \
-	  ECO_PART=route ECO_SDC=$(TOP_SDC) ECO_SOURCE=5_20_shift ECO_TARGET=5_21_route \
-	  $(ROUTE_OPENROAD) flow/lib/top_round_eco.tcl && break; \
-	  test $$attempt -lt 3 && test -s $(TOP_BUILD)/5_21_route.unroute || exit 1; done)
-
-# FOURTH ECO ROUND
-# The third round's sign-off read 4 pins over the slew limit: three landing
-# flops at 529 ps on net27758, whose 137 um down the column channel came in
-# pieces shorter than the third round's 60 um run, and wire20586/A at 330 ps,
-# on a net that one of that round's repeaters made and that the round judged
-# by its placement estimate. The extraction stage extracts the third round's
-# route; the path session puts a repeater at half of each long net's routed
-# path (flow/lib/top_round_eco.tcl, part path), the hold sessions check both
-# modes at FF, and the last one routes.
-FOURTH_ENV := $(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) ECO_SPEF=5_22_rc
-$(TOP_BUILD)/.fourth_rc.sum: $(TOP_BUILD)/5_21_route.odb flow/lib/top_extract.tcl $(TOP_SETUP) flow/lib/util.tcl
-$(TOP_BUILD)/5_22_rc.spef: $(TOP_BUILD)/.fourth_rc.sum
-	$(call top_stage,$(TOP_LOGS),fourth_rc,$(TOP_ENV) EXTRACT_SOURCE=5_21_route EXTRACT_TARGET=5_22_rc \
-	  $(TOP_OPENROAD) flow/lib/top_extract.tcl)
-
-$(TOP_BUILD)/.fourth_path.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
-$(TOP_BUILD)/.fourth_path.sum: $(TOP_BUILD)/5_21_route.odb $(TOP_BUILD)/5_22_rc.spef $(THIRD_INPUTS)
-$(TOP_BUILD)/5_23_path.odb: $(TOP_BUILD)/.fourth_path.sum
-	$(call top_stage,$(TOP_LOGS),fourth_path,$(FOURTH_ENV) ECO_CORNER=slow ECO_PART=path ECO_SDC=$(TOP_SDC) \
-	  ECO_SOURCE=5_21_route ECO_TARGET=5_23_path $(ROUTE_OPENROAD) flow/lib/top_round_eco.tcl)
-
-$(TOP_BUILD)/.fourth_hold.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
-$(TOP_BUILD)/.fourth_hold.sum: $(TOP_BUILD)/5_23_path.odb $(TOP_BUILD)/5_22_rc.spef $(THIRD_INPUTS)
-$(TOP_BUILD)/5_24_hold.odb: $(TOP_BUILD)/.fourth_hold.sum
-	$(call top_stage,$(TOP_LOGS),fourth_hold,$(FOURTH_ENV) ECO_CORNER=fast ECO_PART=hold ECO_SDC=$(TOP_SDC) \
-	  ECO_SOURCE=5_23_path ECO_TARGET=5_24_hold $(ROUTE_OPENROAD) flow/lib/top_round_eco.tcl)
-
-$(TOP_BUILD)/.fourth_shift.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
-$(TOP_BUILD)/.fourth_shift.sum: $(TOP_BUILD)/5_24_hold.odb $(TOP_BUILD)/5_22_rc.spef $(THIRD_INPUTS)
-$(TOP_BUILD)/5_25_shift.odb: $(TOP_BUILD)/.fourth_shift.sum
-	$(call top_stage,$(TOP_LOGS),fourth_shift,$(FOURTH_ENV) ECO_CORNER=fast ECO_PART=hold ECO_SDC=$(SHIFT_SDC) \
-	  ECO_SOURCE=5_24_hold ECO_TARGET=5_25_shift $(ROUTE_OPENROAD) flow/lib/top_round_eco.tcl)
-
-$(TOP_BUILD)/.fourth_route.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
-$(TOP_BUILD)/.fourth_route.sum: $(TOP_BUILD)/5_25_shift.odb $(TOP_BUILD)/5_22_rc.spef $(THIRD_INPUTS)
-$(TOP_BUILD)/5_26_route.odb: $(TOP_BUILD)/.fourth_route.sum
-	@rm -f $(TOP_BUILD)/5_26_route.unroute
-	$(call top_stage,$(TOP_LOGS),fourth_route,for attempt in 1 2 3; do $(FOURTH_ENV) ECO_CORNER=slow \
-	  ECO_PART=route ECO_SDC=$(TOP_SDC) ECO_SOURCE=5_25_shift ECO_TARGET=5_26_route \
-	  $(ROUTE_OPENROAD) flow/lib/top_round_eco.tcl && break; \
-	  test $$attempt -lt 3 && test -s $(TOP_BUILD)/5_26_route.unroute || exit 1; done)
-
-TOP_ROUTED := 5_26_route
+TOP_ROUTED := 5_13_vt
 $(TOP_BUILD)/.fill.sum: $(TOP_BUILD)/$(TOP_ROUTED).odb flow/lib/fill.tcl $(TOP_LIBRARY)
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/.fill.sum
 	$(call top_stage,$(TOP_LOGS),fill,$(TOP_ENV) FILL_SOURCE=$(TOP_ROUTED) $(TOP_OPENROAD) flow/lib/fill.tcl)
