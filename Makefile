@@ -143,14 +143,17 @@ signoff_bank: $(BUILD)/final.odb $(BUILD)/final.gds
 	nice signoff run -j $(THREADS) signoff/$(BLOCK).toml --out build/signoff_bank
 
 # Both levels from the checkout to GDS, their whole sign-off runs, and the
-# project's own checks on the final layouts. The partition's run comes first,
-# because the top's levels check reads its report. The own checks all run
-# before the target fails, so that one miss does not hide the others.
+# project's own checks on the final layouts. The partition's sign-off runs
+# beside the top's flow, and the top's reports beside its sign-off; the top's
+# run comes after the partition's, because its levels check reads that
+# report. The own checks all run before the target fails, so that one miss
+# does not hide the others.
 SIGNOFF_BANK_OUT := build/signoff_bank
 SIGNOFF_TOP_OUT  := build/signoff_top
 signoff:
-	$(MAKE) gds reports signoff_bank
-	$(MAKE) top_all top_signoff
+	$(MAKE) gds reports
+	$(MAKE) -j 2 signoff_bank top_gds top_picture
+	$(MAKE) -j 2 top_signoff top_reports
 	@failed=0; \
 	scripts/scan_shift --top $(SIGNOFF_TOP_OUT)/layout/final.v \
 	  --bank $(SIGNOFF_BANK_OUT)/layout/final.v || failed=1; \

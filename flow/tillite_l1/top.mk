@@ -203,20 +203,20 @@ ECO_INPUTS := flow/lib/top_eco.tcl flow/$(TOP)/route.tcl flow/$(TOP)/port_skew.t
 	$(TOP_CONSTRAINTS) $(SHIFT_SDC)
 ECO_ENV := $(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) ECO_SPEF=5_3_vt
 
-# eco_session PART,CORNER,SDC,SOURCE,TARGET
+# eco_session NAME,PART,CORNER,SDC,SOURCE,TARGET
 define eco_session
 $(TOP_BUILD)/.eco_$(1).sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
-$(TOP_BUILD)/.eco_$(1).sum: $(TOP_BUILD)/$(4).odb $(ECO_INPUTS)
-$(TOP_BUILD)/$(5).odb: $(TOP_BUILD)/.eco_$(1).sum
-	$$(call top_stage,$(TOP_LOGS),eco_$(1),$(ECO_ENV) ECO_PART=$(1) ECO_CORNER=$(2) ECO_SDC=$(3) \
-	  ECO_SOURCE=$(4) ECO_TARGET=$(5) $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
+$(TOP_BUILD)/.eco_$(1).sum: $(TOP_BUILD)/$(5).odb $(ECO_INPUTS)
+$(TOP_BUILD)/$(6).odb: $(TOP_BUILD)/.eco_$(1).sum
+	$$(call top_stage,$(TOP_LOGS),eco_$(1),$(ECO_ENV) ECO_PART=$(2) ECO_CORNER=$(3) ECO_SDC=$(4) \
+	  ECO_SOURCE=$(5) ECO_TARGET=$(6) $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
 endef
-$(eval $(call eco_session,skew,slow,$(TOP_SDC),5_4_vt,5_5_skew))
-$(eval $(call eco_session,slew,slow,$(TOP_SDC),5_5_skew,5_6_slew))
-$(eval $(call eco_session,path,slow,$(TOP_SDC),5_6_slew,5_7_path))
-$(eval $(call eco_session,design,slow,$(TOP_SDC),5_7_path,5_8_design))
-$(eval $(call eco_session,hold,fast,$(TOP_SDC),5_8_design,5_9_hold))
-$(eval $(call eco_session,shift,fast,$(SHIFT_SDC),5_9_hold,5_10_shift))
+$(eval $(call eco_session,skew,skew,slow,$(TOP_SDC),5_4_vt,5_5_skew))
+$(eval $(call eco_session,slew,slew,slow,$(TOP_SDC),5_5_skew,5_6_slew))
+$(eval $(call eco_session,path,path,slow,$(TOP_SDC),5_6_slew,5_7_path))
+$(eval $(call eco_session,design,design,slow,$(TOP_SDC),5_7_path,5_8_design))
+$(eval $(call eco_session,hold,hold,fast,$(TOP_SDC),5_8_design,5_9_hold))
+$(eval $(call eco_session,shift,hold,fast,$(SHIFT_SDC),5_9_hold,5_10_shift))
 
 # The route session writes each net that stopped the router (DRT-1231) to
 # 5_11_route.unroute and routes again; a second stop ends the session, and
