@@ -893,11 +893,14 @@ if {$part ne "route"} {
 # Every signal net without wires, the edit sessions' nets, is routed with
 # the rest of the layout in place. The router's later passes rip up nets
 # beside its markers, and an untouched net can then stop it with DRT-1231
-# (a pin without an access point: g_landing[2]...g_slot[2].response_slot_q[49]_reg/SI
-# on the first try of this stage). Each such net is written to the stage's
-# unroute list and loses its wires, and the route runs again, in this session
-# and then in a new one (the make rule tries three times), which reads the
-# list first.
+# (a pin without an access point). Retried in the same session from the
+# stopped router's state, the route of the first single-round try ended at
+# 797 markers on the gated clocks' M1 pins, so a stop ends the session: the
+# net is written to the stage's unroute list, and the make rule starts a new
+# session (of three) from the source database, which takes the listed nets'
+# wires off first. The block's own list (eco_unroute.txt) holds the nets
+# that stopped an earlier run of this layout, so that they are routed fresh
+# from the first pass.
 proc unwired_count {block} {
   set count 0
   foreach net [$block getNets] {
@@ -908,51 +911,61 @@ proc unwired_count {block} {
   }
   return $count
 }
-proc unroute_net {block name} {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc read_net_list {file} {
+  set names {}
+  if {[file exists $file]} {
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+      set line [string trim $line]
+      if {$line ne "" && ![string match "#*" $line]} {
+        lappend names $line
+      }
+    }
+    close $channel
   }
+  return $names
 }
 if {$part eq "route"} {
   set unroute_list $build_dir/$target.unroute
-  if {[file exists $unroute_list]} {
-    set channel [open $unroute_list]
-    foreach name [split [string trim [read $channel]] "\n"] {
-      unroute_net $top_block $name
-      puts "eco: $name loses its wires (unroute list)"
+  foreach name [concat [read_net_list flow/$block/eco_unroute.txt] [read_net_list $unroute_list]] {
+    set net [$top_block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name to unroute"
     }
-    close $channel
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: $name loses its wires (unroute list)"
   }
   puts "eco: [unwired_count $top_block] signal nets without wires"
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-  for {set attempt 0} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build_dir/reports/${target}_drc.rpt \
-      -droute_end_iter 64 -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-      break
+  set drc_report $build_dir/reports/${target}_drc.rpt
+  file delete -force $drc_report
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {$failed} {
+    if {[regexp {Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name term_name]} {
+      set iterm [[$top_block findInst $inst_name] findITerm $term_name]
+      set channel [open $unroute_list a]
+      puts $channel [[$iterm getNet] getName]
+      close $channel
+      puts "eco: $inst_name/$term_name has no access point; [[$iterm getNet] getName] goes on the unroute list"
     }
-    if {$attempt > 0 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $route_log \
-        -> inst_name term_name]} {
-      error $message
-    }
-    set pin_name $inst_name/$term_name
-    set inst [$top_block findInst $inst_name]
-    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $term_name]}]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error $message
-    }
-    set name [[$iterm getNet] getName]
-    set channel [open $unroute_list a]
-    puts $channel $name
-    close $channel
-    unroute_net $top_block $name
-    puts "eco: $pin_name has no access point; $name loses its wires and the route runs again"
+    error $message
   }
   if {![design_is_routed]} {
     error "some nets are not routed"
+  }
+
+  # The router ends at its iteration limit with markers left, without an
+  # error, so the report is counted.
+  set channel [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  puts "eco: $markers router markers left"
+  if {$markers > 0} {
+    error "eco: $markers router markers left in $drc_report"
   }
 }
 

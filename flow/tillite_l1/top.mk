@@ -218,11 +218,10 @@ $(eval $(call eco_session,design,design,slow,$(TOP_SDC),5_7_path,5_8_design))
 $(eval $(call eco_session,hold,hold,fast,$(TOP_SDC),5_8_design,5_9_hold))
 $(eval $(call eco_session,shift,hold,fast,$(SHIFT_SDC),5_9_hold,5_10_shift))
 
-# The route session writes each net that stopped the router (DRT-1231) to
-# 5_11_route.unroute and routes again; a second stop ends the session, and
-# the next of three sessions starts from the list.
+# A route session that the router stops (DRT-1231) writes the net to
+# 5_11_route.unroute, and the next of three sessions starts from the list.
 $(TOP_BUILD)/.eco_route.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
-$(TOP_BUILD)/.eco_route.sum: $(TOP_BUILD)/5_10_shift.odb $(ECO_INPUTS)
+$(TOP_BUILD)/.eco_route.sum: $(TOP_BUILD)/5_10_shift.odb $(ECO_INPUTS) flow/$(TOP)/eco_unroute.txt
 $(TOP_BUILD)/5_11_route.odb: $(TOP_BUILD)/.eco_route.sum
 	@rm -f $(TOP_BUILD)/5_11_route.unroute
 	$(call top_stage,$(TOP_LOGS),eco_route,for attempt in 1 2 3; do $(ECO_ENV) ECO_PART=route \
