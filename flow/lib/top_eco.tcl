@@ -898,9 +898,10 @@ if {$part ne "route"} {
 # 797 markers on the gated clocks' M1 pins, so a stop ends the session: the
 # net is written to the stage's unroute list, and the make rule starts a new
 # session (of three) from the source database, which takes the listed nets'
-# wires off first. The block's own list (eco_unroute.txt) holds the nets
-# that stopped an earlier run of this layout, so that they are routed fresh
-# from the first pass.
+# wires off first. The nets that stopped earlier runs of this layout
+# (response_slot_q[49]_reg/SI in the third round and in the single round's
+# first try) are routed fresh from the first pass.
+set fresh_nets {_06390_}
 proc unwired_count {block} {
   set count 0
   foreach net [$block getNets] {
@@ -927,7 +928,7 @@ proc read_net_list {file} {
 }
 if {$part eq "route"} {
   set unroute_list $build_dir/$target.unroute
-  foreach name [concat [read_net_list flow/$block/eco_unroute.txt] [read_net_list $unroute_list]] {
+  foreach name [concat $fresh_nets [read_net_list $unroute_list]] {
     set net [$top_block findNet $name]
     if {$net eq "NULL"} {
       error "eco: no net $name to unroute"

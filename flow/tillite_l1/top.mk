@@ -221,7 +221,7 @@ $(eval $(call eco_session,shift,hold,fast,$(SHIFT_SDC),5_9_hold,5_10_shift))
 # A route session that the router stops (DRT-1231) writes the net to
 # 5_11_route.unroute, and the next of three sessions starts from the list.
 $(TOP_BUILD)/.eco_route.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
-$(TOP_BUILD)/.eco_route.sum: $(TOP_BUILD)/5_10_shift.odb $(ECO_INPUTS) flow/$(TOP)/eco_unroute.txt
+$(TOP_BUILD)/.eco_route.sum: $(TOP_BUILD)/5_10_shift.odb $(ECO_INPUTS)
 $(TOP_BUILD)/5_11_route.odb: $(TOP_BUILD)/.eco_route.sum
 	@rm -f $(TOP_BUILD)/5_11_route.unroute
 	$(call top_stage,$(TOP_LOGS),eco_route,for attempt in 1 2 3; do $(ECO_ENV) ECO_PART=route \
