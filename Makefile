@@ -140,7 +140,7 @@ $(BUILD)/reports/%.txt: $(BUILD)/.report_%.sum
 
 # SIGN-OFF
 signoff_bank: $(BUILD)/final.odb $(BUILD)/final.gds
-	nice signoff run -j $(THREADS) signoff/$(BLOCK).toml --out build/signoff_bank
+	nice signoff run -j $(THREADS) signoff/$(BLOCK).toml --out build/signoff_bank --record
 
 # Both levels from the checkout to GDS, their whole sign-off runs, and the
 # project's own checks on the final layouts. The partition's sign-off runs

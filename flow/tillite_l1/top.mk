@@ -282,7 +282,7 @@ $(TOP_BUILD)/reports/%.txt: $(TOP_BUILD)/.report_%.sum
 
 # SIGN-OFF
 top_signoff: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
-	nice signoff run -j $(TOP_THREADS) signoff/$(TOP).toml --out build/signoff_top
+	nice signoff run -j $(TOP_THREADS) signoff/$(TOP).toml --out build/signoff_top --record
 
 # FEED POINTS
 # The top's drop analysis is fed at the bumps of the parent grid. The list is
