@@ -124,12 +124,18 @@ foreach inst [$top_block getInsts] {
 }
 
 # PORT REGISTER CLOCKS
+# Late registers far from their clock leaf move first, on the extracted
+# arrivals. Balanced the other way round, the reset copy that serves the east
+# column's sampler came 590.6 ps against a mean of 522.0 ps, its clock pin
+# moved up the branch read 526.1 ps on estimates, and after the route it was
+# late again: hold -61.4 ps at FF at its scan input (single round, first
+# try).
 if {$part eq "skew"} {
   source flow/$block/port_skew.tcl
-  balance_port_registers
   foreach inst [move_late_port_registers] {
     dict set moved [$inst getName] 1
   }
+  balance_port_registers
 }
 
 # SLEW
