@@ -112,7 +112,7 @@ $(BUILD)/5_route.odb: $(BUILD)/.route.sum
 # A block with an ECO script repairs its routed database before fill.
 ROUTED := $(if $(wildcard flow/$(BLOCK)/eco.tcl),5_2_eco,5_route)
 # The ECO reads the parasitics that the routed stage's report extracts.
-$(BUILD)/.eco.sum: $(BUILD)/5_route.odb $(BUILD)/reports/5_route.txt flow/$(BLOCK)/eco.tcl \
+$(BUILD)/.eco.sum: $(BUILD)/5_route.odb $(BUILD)/reports/5_route.txt flow/$(BLOCK)/eco.tcl flow/lib/hold_cells.tcl \
 	flow/$(BLOCK)/route.tcl $(LIBRARY) $(SDC)
 $(BUILD)/5_2_eco.odb: $(BUILD)/.eco.sum
 	$(call run_stage,$(LOGS),eco,$(OPENROAD) flow/$(BLOCK)/eco.tcl)

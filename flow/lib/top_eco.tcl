@@ -741,30 +741,8 @@ if {$part eq "hold"} {
   repair_timing -hold -hold_margin $hold_margin
   estimate_parasitics -placement
   read_parasitics
-  set delay_cells 0
-  for {set pass 0} {$pass < 2} {incr pass} {
-    set endpoints {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 10000 \
-        -endpoint_path_count 1 -slack_max $hold_margin] {
-      lappend endpoints [get_full_name [get_property $path endpoint]]
-    }
-    foreach pin_name $endpoints {
-      if {[llength [get_ports -quiet $pin_name]] > 0} {
-        continue
-      }
-      set pin [get_pins $pin_name]
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      set buffer [insert_buffer -buffer_cell [lindex $hold_buffer_cells 0] -load_pins $pin \
-        -location [list [dbu_to_um $x] [dbu_to_um $y]] -buffer_name eco_hold -net_name eco_hold_net]
-      foreach cell [lrange $hold_buffer_cells 1 end] {
-        if {[get_property [find_timing_paths -to $pin -path_delay min] slack] >= $hold_margin} {
-          break
-        }
-        replace_cell $buffer $cell
-      }
-      incr delay_cells
-    }
-  }
+  source flow/lib/hold_cells.tcl
+  lassign [insert_hold_delay_cells $hold_margin] delay_cells
   set_dont_use [get_lib_cells $hold_buffer_cells]
   puts "eco: $delay_cells delay cells for hold"
 
