@@ -29,9 +29,17 @@ the bench of commit ce9e478, and the bank release run (commit 3d6b5bb) judges
 it with the release bars. Top route 4 (runs/tillite_l1_route_4.rst) was
 built with the flow of commit fc1e27e and its second ECO round with that of
 commit 43e510d; its third and fourth ECO rounds (runs/tillite_l1_eco_3.rst,
-runs/tillite_l1_eco_4.rst, "round 4") with the flow of commit 01d75bb, which
-is this README's flow. The top's sign-off figures are those of round 4's
-whole sign-off run, recorded in `runs/signoff.csv`.
+runs/tillite_l1_eco_4.rst, "round 4") with the flow of commit 01d75bb (tag
+`v1.0`). The top's sign-off figures are those of round 4's whole sign-off
+run, recorded in `runs/signoff.csv`.
+
+The committed flow has since replaced the four ECO rounds with a single round
+and one detailed route, and one stage script now serves both levels
+(runs/tillite_l1_single_round.rst). Rebuilt from a clean checkout with it,
+the partition's final database is byte for byte bank run 5's and passes its
+whole sign-off run, and the top's databases up to the first route are byte
+for byte top route 4's. The single round's top layout is not signed off yet,
+so the top figures below are still round 4's.
 
 | target (requirements) | measured | source | status |
 |---|---|---|---|
@@ -61,18 +69,14 @@ whole sign-off run, recorded in `runs/signoff.csv`.
 `signoff/pending` is empty: no sign-off check fails on either level. What
 is open or listed besides:
 
-- `make signoff` has not been run from a clean checkout, and would not end
-  within the 5 hours that the release asks for: the stage times of the
-  committed flow add up to about 6.6 h for the top (six detailed routes:
-  the first 95 min, the five in the ECO rounds 35 to 68 min each), 43 min for the
-  partition, and about 2 h for the two whole sign-off runs, which is also
-  more than one working session here. The figures above were made stage by
-  stage with the committed flow. The fourth round was run a second time with
-  the flow of commit 01d75bb, from a copy of the third round's databases: its
-  final database is byte for byte the signed-off one (sha256 d5039c548fef),
-  and its GDS differs only in the structures' time stamps. Merging the four
-  ECO rounds into one round with one detailed route is the way to bring the
-  rebuild under 5 hours.
+- The single ECO round's top layout is not signed off. Its first try
+  ended the route at 797 router markers, after the router stopped on a pin
+  without an access point and was retried in the same session; the route
+  part now routes that net fresh from the first pass, ends the session on
+  a stop and fails on any marker left (runs/tillite_l1_single_round.rst).
+  `make signoff` from a clean checkout has therefore not yet ended in
+  SIGNOFF PASS at both levels, nor within 5 hours: the rebuild's stage times
+  are in the run record.
 - The scan links from one bank straight to another have no top buffer and
   reach the next bank's `scan_in` with up to 990 ps at SS; sign-off holds
   bank pins to no limit (doc/handoff.rst, scan chains).
@@ -83,10 +87,11 @@ is open or listed besides:
 - The routed stage's own report is not made: the sampler taps' escaped names
   reach its SPEF before the SLVT stage renames them, so the final report
   stands in.
-- The ECO scripts `flow/lib/top_eco.tcl` and `flow/lib/top_round_eco.tcl`
-  repeat their legalize, unwire and route steps, and `port_skew.tcl`
-  repeats clock.tcl's arrival helper; merging them reruns every ECO stage
-  (listed by `duplicates`, not done).
+- Of the repeated flow code that `duplicates` lists, two pairs stay: the
+  per-level setup files (`flow/l1_bank/setup.tcl` and
+  `flow/tillite_l1/setup.tcl`), which every stage of both levels reads, so
+  that merging them reruns both flows; and the two levels' target alias
+  tables, which are alike only in shape.
 - The top is 29,173 cells at synthesis against the requirements' 15,000,
   because the landing buffers, output buffers and fill bus that the plan fixes
   hold about 6,200 flops. The partition is 15,598 against 20,000 at the chosen
