@@ -559,13 +559,19 @@ if {$stage eq "5_1_grt"} {
         [dbu_to_um [$box xMax]] [dbu_to_um [$box yMax]]]
     }
   }
+  # The global router writes its congestion report only when it ends with
+  # overflow, so a clean route leaves no file and no red boxes.
   lappend commands "fill red"
-  set channel [open $reports/5_1_grt_congestion.rpt]
-  foreach {match x_min y_min x_max y_max} [regexp -all -inline \
-      {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} [read $channel]] {
-    lappend commands [map_box $x_min $y_min [expr {$x_max + 1}] [expr {$y_max + 1}]]
+  if {[file exists $reports/5_1_grt_congestion.rpt]} {
+    set channel [open $reports/5_1_grt_congestion.rpt]
+    foreach {match x_min y_min x_max y_max} [regexp -all -inline \
+        {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} [read $channel]] {
+      lappend commands [map_box $x_min $y_min [expr {$x_max + 1}] [expr {$y_max + 1}]]
+    }
+    close $channel
+  } else {
+    puts "report: no congestion report from the global route, so no overflow is drawn"
   }
-  close $channel
   exec convert -size ${width}x$height xc:white -draw [join $commands " "] \
     $build_dir/5_1_grt_congestion.png
 }
