@@ -264,6 +264,31 @@ standard-cell area without macros and taps.
      - 7,308
      - `tillite_l1 fourth ECO round <tillite_l1_eco_4.rst>`_
 
+   * - 24
+     - tillite_l1
+     - single ECO round, first try: route ended at 797 markers after a
+       router stop (DRT-1231) and a retry in the same session
+     - +7.9 (flow, after the threshold stage)
+     - not read
+     - -61.4 (flow, reset copy scan input)
+     - 0
+     - 797 router markers
+     - not read
+     - `single ECO round <tillite_l1_single_round.rst>`_
+
+   * - 25
+     - tillite_l1
+     - single ECO round, rebuild from a clean checkout (commit 1b0e4df):
+       SIGNOFF FAIL on slack (output hold), clocks (clock pin slew) and
+       electrical (slew)
+     - +12.8
+     - 0
+     - -9.3 (output hold at FF; internal and shift-mode hold pass)
+     - 0
+     - 0; routing, DRC and LVS pass
+     - 7,293
+     - `single ECO round <tillite_l1_single_round.rst>`_
+
 The cell counts at each synthesis and the choice of the response queue depth
 are in `cell counts <cell_counts.rst>`_.
 

@@ -125,3 +125,130 @@ buffer higher up the branch, which read 526.1 ps at SS on estimates (mean
 The skew session now moves a late register first, on the extracted
 arrivals, and balances after: the register goes beside ``max_length21851``
 (526.1 ps at its output), the driver that the second round chose.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` was started at 16:01 on a clean clone of commit ad08220 (the
+single round, before the fixes above) with an empty build folder, the
+partition's sign-off beside the top's flow. Stages that had not yet started
+were brought to later commits of the same branch as the fixes came: the
+route fix (875ec15) before the ECO sessions, and the
+``--record`` flag (177634a) before the top's sign-off. No stage that had run
+reads a file that these commits change, so each stage saw the inputs that a
+clean checkout of the last commit would give it.
+
+- Partition: the flow took 3,075 s of stage time (route 1,379 s, ECO 1,117 s),
+  and its final database is byte for byte bank run 5's (sha256
+  bec43597630c). Its whole sign-off run, beside the top's synthesis and
+  placement, ended in SIGNOFF PASS in 29 minutes: setup +18.4 ps, hold
+  +7.7 ps.
+- Top up to the first route: byte for byte top route 4's databases
+  (``4_cts`` 772d940a4617, ``5_route`` b88200a01371, ``5_4_vt``
+  34bb5441e121); global route 1,416 s, detailed route 5,897 s. The round's
+  edit sessions gave the same databases as the first try.
+- The ECO route was killed by the kernel's out-of-memory killer seven minutes
+  into its second pass (22.5 GB), beside a 13 GB verification run of the
+  partition's ECO stage and the CI run; ``make signoff`` ended with exit 2
+  after 13,327 s.
+- The hold miss at the reset copy (above) was read on the first try's
+  layout meanwhile, and the clone was brought to 56cde96. The remaining steps
+  of the ``signoff`` target were then run by hand in its order, without the
+  partition's sign-off, which had passed: the ECO sessions (7 minutes), the
+  route (4,453 s, markers by pass 11,344, 807, 672, 78, 26, 18, 18, 0), the
+  threshold-voltage stage (setup +12.3 ps at SS, no swap; hold -7.9 ps at FF
+  on the flow's constraints), fill, GDS and picture.
+- The top's reports then stopped on a missing
+  ``5_1_grt_congestion.rpt``: the global router writes that file only when
+  it ends with overflow, and top route 4's build folder held one from an
+  earlier run. With the report script fixed (1b0e4df), the top's sign-off
+  run and reports ran side by side, then the own checks.
+
+In all, the stages that a single clean run of the last commit would run add
+up to about 5.7 hours on this machine: 51 minutes for the partition, about
+3.8 hours of top stages (the two detailed routes 2.9 hours of it), 55 minutes
+for the top's sign-off run, whose routing check alone takes 53 minutes, and
+about 10 minutes of own checks. Several stages ran beside other work (the
+first route took 5,897 s against 5,724 s alone), so the figure is an upper
+bound, but it is over the 5 hours that the release asks for.
+
+Slew after the single route
+---------------------------
+
+The flow's final report at SS reads 13 pins over the 320 ps limit. The worst
+four (643 to 644 ps) are the loads of ``_08974_``, the reset copy's output:
+moved first to the clock driver ``max_length21851`` at (263, 51) um, the
+register now stands 190 um from its five loads at (451 to 455, 67 to 71) um,
+and the design session's ``repair_design`` left the net as it was (7 slew
+violations in its own view). The second round of top route 4 had made the
+same move after its route, and its later rounds mended the net. The others
+are the nets that the third and fourth rounds mended on top route 4:
+``wire20586/A`` (353 ps, behind a slew repeater whose net the session judged
+by its estimate), the landing slots' ``response_slot_q[255]`` (344 ps) and
+bank pin buffers (up to 377 ps).
+
+Sign-off of the rebuild
+-----------------------
+
+The top's whole sign-off run ends in SIGNOFF FAIL: 25 checks pass, and
+slack, clocks and electrical fail.
+
+::
+
+    fail output_hold/func/FF: -0.009326 ns (at least 0), axi_open[2]_reg/QN to axi_bvalid; 5 of 1157 endpoints miss
+    fail output_hold/func/TT: -0.002799 ns (at least 0), axi_open[1]_reg/QN to axi_wready; 4 of 1157 endpoints miss
+    fail slew/func/TT: 86.554 ps (at most 60), u_reset.g_bank_copy[1].reset_n_q_reg/CLK; 3 of 8570 pins over
+    fail slew/func/SS: 13 pins over; worst eco_hold27884/A 0.644 ns (at most 0.32), _26902_/A 0.6437 ns (at most 0.32)
+    SIGNOFF FAIL tillite_l1 (not signed off): 25 passed; failed: slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (four rounds)
+     - single round, rebuild
+   * - setup at SS
+     - +6.5 ps
+     - +12.8 ps
+   * - hold at FF, functional mode
+     - +2.7 ps
+     - -9.3 ps (output hold); internal paths pass
+   * - hold at FF, shift mode
+     - +6.6 ps
+     - +4.9 ps
+   * - port skew at SS
+     - 45.8 ps
+     - 46.3 ps
+   * - clock pin slew at TT
+     - 54.9 ps
+     - 86.6 ps (3 pins)
+   * - pins over the slew limit at SS
+     - 0
+     - 13
+   * - IR drop, VDD and VSS
+     - 1.48% and 1.65%
+     - 1.48% and 1.65%
+   * - routing, DRC, LVS
+     - pass
+     - pass
+   * - cell area
+     - 7,308 um2
+     - 7,293 um2
+
+.. image:: pictures/tillite_l1_final_single.png
+
+The three misses are in ``signoff/pending``. All three come from edits that
+the round judged on estimates. The reset copy moved beside a clock driver
+now drives 190 um of wire to its loads, and joins a clock net whose other
+registers' clock pins then read 86.6 ps of transition at TT. On the AXI
+outputs, the flow's own reading at FF of the first try's layout gave
+``axi_bvalid`` +3.1 ps (launch clock at ``axi_open[2]_reg`` 303.7 ps, port
+reference 360.6 ps); on the rebuild the launch comes at 281.3 ps and the
+reference at 350.6 ps, and the output flavour swaps of the hold session,
+judged before the route, leave -9.3 ps. The next try moves the reset copy beside the
+driver nearest its loads among those near the mean arrival, and reads the
+output hold and the new nets' slew on the global route's estimate after the
+incremental route, before the detailed route.
+
+The own checks that ``make signoff`` runs after the sign-off ran on this
+layout as well; their results follow.

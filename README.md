@@ -7,16 +7,23 @@ distance search, and an AXI4-Lite register block. It is built in ASAP7 for
 1.0 GHz at SS (0.63 V, 100 C) as one hardened bank partition, `l1_bank`, placed
 four times under the top level `tillite_l1`.
 
-Both levels are signed off. The partition `l1_bank` ends its whole sign-off
-run in SIGNOFF PASS at 53.0% utilization and a 28,062 um2 outline (bank run 6,
-the layout of bank run 5 with the current bench), and its release run
-(`signoff run --release`) in SIGNOFF PASS. The top, top route 4 after its
-fourth ECO round, passes every check of its whole sign-off run (run 21 in
-`runs/index.rst`; its verdict read FAIL only because `signoff/pending` still
-held the slew row that the round mended, and that row is removed), and its
-release run ends in SIGNOFF PASS. Flat timing across both levels
-passes at SS setup and FF hold. This is release 1.0, tagged `v1.0`; its
-release note is `doc/release.rst`. The status of each target is below.
+Release 1.0 (tag `v1.0`) is signed off at both levels. The partition
+`l1_bank` ends its whole sign-off run in SIGNOFF PASS at 53.0% utilization and
+a 28,062 um2 outline (bank run 6, the layout of bank run 5 with the current
+bench), and its release run (`signoff run --release`) in SIGNOFF PASS. The
+top, top route 4 after its fourth ECO round, passes every check of its whole
+sign-off run (run 21 in `runs/index.rst`; its verdict read FAIL only because
+`signoff/pending` still held the slew row that the round mended, and that row
+is removed), and its release run ends in SIGNOFF PASS. Flat timing across both
+levels passes at SS setup and FF hold. The release note is `doc/release.rst`.
+
+The committed flow has since replaced the top's four ECO rounds with a single
+round and one detailed route, and one stage script now serves both levels.
+Its rebuild from a clean checkout (runs/tillite_l1_single_round.rst, run 25)
+gives the partition byte for byte and signed off, but the top misses three
+checks: 13 pins over the slew limit at SS (worst 644 ps), output hold at FF
+by 9.3 ps, and clock pin slew at TT (86.6 ps against 60 at 3 pins). That layout is not signed off, so the top figures below are
+still those of release 1.0, whose flow is the one at tag `v1.0`.
 
 ![tillite_l1 routed, top route 4 after its fourth ECO round](runs/pictures/tillite_l1_final_eco4.png)
 
@@ -32,14 +39,6 @@ commit 43e510d; its third and fourth ECO rounds (runs/tillite_l1_eco_3.rst,
 runs/tillite_l1_eco_4.rst, "round 4") with the flow of commit 01d75bb (tag
 `v1.0`). The top's sign-off figures are those of round 4's whole sign-off
 run, recorded in `runs/signoff.csv`.
-
-The committed flow has since replaced the four ECO rounds with a single round
-and one detailed route, and one stage script now serves both levels
-(runs/tillite_l1_single_round.rst). Rebuilt from a clean checkout with it,
-the partition's final database is byte for byte bank run 5's and passes its
-whole sign-off run, and the top's databases up to the first route are byte
-for byte top route 4's. The single round's top layout is not signed off yet,
-so the top figures below are still round 4's.
 
 | target (requirements) | measured | source | status |
 |---|---|---|---|
@@ -66,17 +65,29 @@ so the top figures below are still round 4's.
 
 ## Open items
 
-`signoff/pending` is empty: no sign-off check fails on either level. What
-is open or listed besides:
+`signoff/pending` lists the three checks that the committed flow's top
+layout misses; release 1.0's layouts pass every check. What is open or listed
+besides:
 
-- The single ECO round's top layout is not signed off. Its first try
-  ended the route at 797 router markers, after the router stopped on a pin
-  without an access point and was retried in the same session; the route
-  part now routes that net fresh from the first pass, ends the session on
-  a stop and fails on any marker left (runs/tillite_l1_single_round.rst).
-  `make signoff` from a clean checkout has therefore not yet ended in
-  SIGNOFF PASS at both levels, nor within 5 hours: the rebuild's stage times
-  are in the run record.
+- The single ECO round does not yet close the top. Rebuilt from a clean
+  checkout, its layout fails slew (13 pins over 320 ps at SS, 9 at TT and 5
+  at FF; the worst four, 643 to 644 ps, on the output of the reset copy that
+  the skew session moved beside a clock driver 190 um from its loads) and
+  output hold at FF (-9.3 ps, `axi_open[2]_reg` to `axi_bvalid`, 5 of 1,157
+  endpoints; -2.8 ps at TT) and clock pin slew at TT (86.6 ps against 60 at
+  `u_reset.g_bank_copy[1].reset_n_q_reg/CLK`, 3 of 8,570 pins, on the clock
+  net that the moved reset copy joined), while setup, internal hold, port
+  skew, IR, routing, DRC and LVS pass (run 25). The other slew misses are the
+  nets that the third and fourth rounds of top route 4 mended: a repeater's
+  new net judged by its placement estimate, the landing slots' long channel
+  net and bank pin buffers.
+- `make signoff` from a clean checkout has not ended in SIGNOFF PASS at both
+  levels, and does not fit in 5 hours: the stages of one clean run of the
+  committed flow add up to about 5.7 hours here (51 minutes for the
+  partition, about 3.8 hours of top stages of which the two detailed routes
+  take 2.9, 55 minutes for the top's sign-off run and 10 of own checks).
+  The rebuild itself was stopped once by the out-of-memory killer in its ECO
+  route and resumed by hand (run record).
 - The scan links from one bank straight to another have no top buffer and
   reach the next bank's `scan_in` with up to 990 ps at SS; sign-off holds
   bank pins to no limit (doc/handoff.rst, scan chains).
