@@ -11,7 +11,7 @@ set target $::env(ECO_TARGET)
 # Sessions on the routed top, one corner each, all on the SPEF that the
 # threshold-voltage stage extracted from the first route (ECO_SPEF):
 #   skew    (SS) the port registers' clocks balanced, and a register far from
-#           its clock leaf moved beside a driver at the mean arrival;
+#           its clock leaf hung on the nearest leaf at the mean arrival;
 #   slew    (SS) repeaters on the routed path of each long net near the slew
 #           limit that keeps off the banks, the driver of each wide net moved
 #           to its loads' centre, and the SLVT flavour on paths from the banks
@@ -20,7 +20,8 @@ set target $::env(ECO_TARGET)
 #           near the slew limit;
 #   design  (SS) slew and capacitance repair of the rest, on estimates;
 #   hold    (FF) hold repair on the sign-off constraints of one mode
-#           (ECO_SDC), and slower flavours on output paths;
+#           (ECO_SDC), and delay buffers on the AXI outputs that leave
+#           core_clk flops;
 #   route   (SS) the detailed route of every net that the sessions left
 #           without wires.
 # The edit sessions legalize their cells with every other cell locked, take
@@ -78,8 +79,11 @@ set ::clock_tree_built 1
 # the register nearest the mean clock arrival when the SDC is read; sign-off
 # reads them in this order. Nets that a session makes have no SPEF entry and
 # keep a placement estimate. The reader warns (STA-1651) about each SPEF pin
-# that an edit put on another net.
+# that an edit put on another net, and (STA-1650, STA-1648) about each SPEF
+# net and each cell pin that an edit removed.
 suppress_message STA 1651
+suppress_message STA 1650
+suppress_message STA 1648
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 proc read_parasitics {} {
@@ -123,17 +127,23 @@ foreach inst [$top_block getInsts] {
   }
 }
 
+# Nets that a part rewired without moving a cell, which lose their wires
+# with the rest.
+set rewired {}
+
 # PORT REGISTER CLOCKS
-# Late registers far from their clock leaf move first, on the extracted
+# Late registers far from their clock leaf are rehung first, on the extracted
 # arrivals. Balanced the other way round, the reset copy that serves the east
 # column's sampler came 590.6 ps against a mean of 522.0 ps, its clock pin
 # moved up the branch read 526.1 ps on estimates, and after the route it was
 # late again: hold -61.4 ps at FF at its scan input (single round, first
-# try).
+# try). A rehung register's old clock net may be gone, so the register
+# leaves the list of clock pins to compare.
 if {$part eq "skew"} {
   source flow/$block/port_skew.tcl
-  foreach inst [move_late_port_registers] {
-    dict set moved [$inst getName] 1
+  lassign [rehang_late_port_registers] rehung rewired
+  foreach name $rehung {
+    dict unset clock_net_before $name
   }
   balance_port_registers
 }
@@ -318,7 +328,7 @@ proc report_left_violators {} {
 
 if {$part eq "slew"} {
   set nets [slew_nets [expr {$slew_limit * $slew_share}]]
-  set counts {pin 0 repeater 0 moved 0 over_bank 0 bank_link 0}
+  set counts {pin 0 repeater 0 moved 0 over_bank 0 over_bank_driver 0 bank_link 0}
   dict for {name db_net} $nets {
     lassign [net_pins [get_nets $name]] driver loads
     if {[llength $driver] == 0 || [llength $loads] == 0} {
@@ -335,7 +345,27 @@ if {$part eq "slew"} {
     # its net 75 fF and setup -87 ps at SS (into u_bank2/breq_tag[23]), and
     # pin buffers on scan links from bank to bank read up to 975 ps at their
     # inputs.
+    # Such a net whose routed slew is over the limit itself (not only over
+    # the share) gets a BUFx12f in place of a smaller buffer that drives it,
+    # and comes back round the bank: on the rebuild's routed layout three
+    # such nets from BUFx2 drivers to bank pin buffers read 327 to 377 ps at
+    # SS, and an SLVT driver alone brought 377 ps down only to 344 ps.
     if {[wire_over_bank $db_net]} {
+      set inst [[sta::sta_to_db_pin [lindex $driver 2]] getInst]
+      set master [[$inst getMaster] getName]
+      set worst 0.0
+      foreach entry $loads {
+        set worst [expr {max($worst, [get_property [lindex $entry 2] slew_max])}]
+      }
+      if {$worst > $slew_limit && [regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master -> tag]
+          && ![string match BUFx12f_* $master] && [$inst getPlacementStatus] eq "PLACED"} {
+        replace_cell [get_cells [$inst getName]] BUFx12f_ASAP7_75t_$tag
+        dict set moved [$inst getName] 1
+        puts [format "eco: %s: its wire runs over a bank, %.1f ps at a load; driver %s from %s to BUFx12f" \
+          $name $worst [$inst getName] $master]
+        dict incr counts over_bank_driver
+        continue
+      }
       puts "eco: $name: its wire runs over a bank, left alone"
       dict incr counts over_bank
       continue
@@ -747,57 +777,64 @@ if {$part eq "hold"} {
   puts "eco: $delay_cells delay cells for hold"
 
   # OUTPUT HOLD
-  # An output under the margin gives the gates of its path the next slower
-  # threshold flavour (SLVT to LVT, then LVT to RVT), one gate at a time from
-  # the port back: the same outline and pins, so no wire moves, and a few
-  # picoseconds a gate. The launching flop keeps its flavour, since its
-  # clock-to-output moves 9 ps at once. The ports are listed first, since a swap rebuilds the
-  # timing graph under any path found before it.
+  # The AXI outputs that leave core_clk flops (the gates of the register
+  # block's ready and valid outputs) are timed against axi_clk, whose
+  # latency comes through the divider and the clock mux. On the rebuild's
+  # routed layout the reference register was reached 70 ps after the port
+  # flops at FF and 11 ps after them at SS, so that axi_bvalid read -9.3 ps
+  # of hold at FF and +17.1 ps of setup at SS. A slower flavour of a gate on
+  # such a path buys 1 ps of hold for 3 to 5 ps of setup, and no choice of
+  # flavours met both (the hold part's swaps to RVT had cost axi_bvalid
+  # 16 ps of setup for 3 ps of hold). A buffer costs less: BUFx4 in SLVT
+  # takes 14 ps at FF and 24 ps at SS. Each output under the target here
+  # gets buffers of the slowest flavour in front of its output buffer until
+  # the target is met; the routed layout's clock wires then move the window
+  # by up to 20 ps (the launch branch's second buffer took 63.4 ps at FF
+  # before the round's route and 42.5 ps after it), and the threshold-voltage
+  # stage after the route picks the flavours of the path's cells on the
+  # measured slack at both corners.
+  # The shift mode's outputs carry no AXI timing, so this is done in the
+  # functional session only.
   unset_path_exceptions -hold -to [all_outputs]
-  set output_margin 1.0
-  set swaps 0
+  set output_target [expr {[string match *_func.sdc $::env(ECO_SDC)] ? 10.0 : -1.0e6}]
+  set output_delay_cell BUFx4_ASAP7_75t_R
+  set output_delay_cells 0
+  # The ports are listed first, since an insertion rebuilds the timing graph
+  # under any path found before it.
   set ports {}
   foreach path [find_timing_paths -path_delay min -to [all_outputs] -group_path_count 1000 \
-      -endpoint_path_count 1 -slack_max $output_margin] {
+      -endpoint_path_count 1 -slack_max $output_target] {
     lappend ports [get_full_name [get_property $path endpoint]]
   }
-  proc output_path_cells {port} {
-    set path [find_timing_paths -path_delay min -to [get_ports $port]]
-    set cells {}
-    foreach point [get_property $path points] {
-      set db_pin [sta::sta_to_db_pin [get_property $point pin]]
-      if {$db_pin ne "NULL" && [[$db_pin getInst] getName] ni $cells} {
-        lappend cells [[$db_pin getInst] getName]
-      }
-    }
-    return [list [get_property $path slack] [lreverse $cells]]
-  }
   foreach port $ports {
-    for {set pass 0} {$pass < 2} {incr pass} {
-      lassign [output_path_cells $port] slack cells
-      foreach name $cells {
-        if {$slack >= $output_margin} {
-          break
-        }
-        set inst [$top_block findInst $name]
-        set master_name [[$inst getMaster] getName]
-        if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master_name]
-            || ![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master_name -> stem tag]} {
-          continue
-        }
-        set slower [[ord::get_db] findMaster $stem[dict get {SL L L R} $tag]]
-        if {$slower eq "NULL"} {
-          continue
-        }
-        $inst swapMaster $slower
-        incr swaps
-        lassign [output_path_cells $port] slack
-        puts [format "eco: %s: %s from %s to %s, hold slack %.1f ps" $port $name $master_name \
-          [$slower getName] $slack]
+    set driver ""
+    foreach iterm [[[$top_block findBTerm $port] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      puts "eco: $port: no buffer drives it, left alone"
+      continue
+    }
+    set load_pin [get_pins "[$driver getName]/A"]
+    for {set count 0} {$count < 3} {incr count} {
+      set slack [get_property [find_timing_paths -path_delay min -to [get_ports $port]] slack]
+      if {$slack >= $output_target} {
+        break
+      }
+      lassign [[sta::sta_to_db_pin $load_pin] getAvgXY] found x y
+      set buffer [insert_buffer -buffer_cell $output_delay_cell -load_pins $load_pin \
+        -location [list [dbu_to_um $x] [dbu_to_um $y]] -buffer_name eco_output_delay \
+        -net_name eco_output_delay_net]
+      set load_pin [get_pins [get_full_name $buffer]/A]
+      incr output_delay_cells
+      puts [format "eco: %s: hold slack %.1f ps, delay buffer %s" $port $slack [get_full_name $buffer]]
+    }
+    puts [format "eco: %s: hold slack %.1f ps" $port \
+      [get_property [find_timing_paths -path_delay min -to [get_ports $port]] slack]]
   }
-  puts "eco: $swaps cells on output paths given a slower flavour"
+  puts "eco: $output_delay_cells delay buffers on output paths"
 }
 
 report_wns
@@ -863,6 +900,7 @@ if {$part ne "route"} {
       }
     }
   }
+  set nets [dict merge $nets $rewired]
   dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -82,6 +82,64 @@ proc worst_slack {min_max} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
 }
 
+# AXI OUTPUTS FROM CORE_CLK FLOPS
+# The gates of the register block's ready and valid outputs leave core_clk
+# flops and are timed against axi_clk, whose latency comes through the
+# divider and the clock mux: hold at FF and setup at SS leave such an output
+# a window of some 20 ps, which the routed clock wires move (see the ECO
+# round's hold part, which gives these paths delay buffers). Here the
+# flavours of each such path's cells are chosen on the routed layout's
+# slack at both corners, one corner a session: the slow session writes the
+# setup slack of each output and the change that each other flavour of each
+# cell on its path makes to it, the fast session adds the change to hold,
+# and takes the choice whose smaller slack is largest, the changes summed.
+proc core_clock_axi_outputs {} {
+  set ports {}
+  foreach path [find_timing_paths -path_delay max -from [get_clocks core_clk] \
+      -to [get_clocks axi_clk] -group_path_count 10000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port]} {
+      lappend ports [get_full_name $endpoint]
+    }
+  }
+  return [lsort -unique $ports]
+}
+
+proc port_slack {port min_max} {
+  return [get_property [find_timing_paths -path_delay $min_max -to [get_ports $port]] slack]
+}
+
+proc output_path_cells {port} {
+  set names {}
+  foreach name [path_instances [find_timing_paths -path_delay max -to [get_ports $port]]] {
+    if {[flavour [[[[ord::get_db_block] findInst $name] getMaster] getName] SL] ne ""} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# Each other flavour of each cell on the path, with the change in slack that
+# it makes at this corner: {cell master change}.
+proc flavour_changes {port cells min_max} {
+  set base [port_slack $port $min_max]
+  set changes {}
+  foreach name $cells {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[$inst getMaster] getName]
+    foreach tag {SL L R} {
+      set other [flavour $master $tag]
+      if {$other eq $master || [[ord::get_db] findMaster $other] eq "NULL"} {
+        continue
+      }
+      replace_cell [get_cells $name] $other
+      lappend changes [list $name $other [expr {[port_slack $port $min_max] - $base}]]
+      replace_cell [get_cells $name] $master
+    }
+  }
+  return [list $base $changes]
+}
+
 if {$corner eq "slow"} {
   puts "eco: setup before [format %.1f [worst_slack max]] ps"
   set swapped [dict create]
@@ -110,6 +168,62 @@ if {$corner eq "slow"} {
       break
     }
   }
+  # SLEW
+  # A pin over the 320 ps limit gets its net's driver in SLVT, whose stronger
+  # drive steepens the edge (at SS on the rebuild's routed layout: 347.8 to
+  # 316.9 ps and 327.1 to 299.4 ps at two bank pin buffers fed over a bank).
+  # The pins that stay over the limit are listed.
+  set_max_transition 320 [current_design]
+  set slew_swaps 0
+  foreach check [list 0 1] {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 1
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]
+          && $name ni $pins} {
+        lappend pins $name
+      }
+    }
+    if {$check == 1} {
+      puts "eco: [llength $pins] pins over the slew limit after the swaps: $pins"
+      break
+    }
+    foreach name $pins {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 0} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set cell [get_full_name [get_cells -of_objects $driver]]
+        set inst [$top_block findInst $cell]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $swapped $cell]} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        set fast [flavour $master SL]
+        if {$fast eq "" || $fast eq $master} {
+          continue
+        }
+        replace_cell [get_cells $cell] $fast
+        dict set swapped $cell $master
+        incr slew_swaps
+      }
+    }
+  }
+  puts "eco: $slew_swaps drivers swapped to SLVT for slew"
+
+  # AXI OUTPUTS: SETUP SIDE
+  set channel [open $build_dir/$target.outputs w]
+  foreach port [core_clock_axi_outputs] {
+    set cells [output_path_cells $port]
+    lassign [flavour_changes $port $cells max] base changes
+    puts $channel [list $port $base $changes]
+    puts [format "eco: %s: setup %.1f ps, %d cells on its path" $port $base [llength $cells]]
+  }
+  close $channel
+
   set channel [open $swap_list w]
   dict for {name master} $swapped {
     puts $channel "$name $master"
@@ -162,6 +276,81 @@ if {$corner eq "slow"} {
   }
   close $channel
   puts "eco: $reverted swaps taken back, hold after [format %.1f [worst_slack min]] ps"
+
+  # AXI OUTPUTS: HOLD SIDE AND CHOICE
+  # Each cell keeps its flavour or takes one of the others; the choice
+  # maximises the smaller of hold here and setup at SS as predicted, each
+  # less its margin, over every combination of the path's cells. This
+  # session reads the flow's constraints, and sign-off read hold 1.4 ps
+  # worse on the same layout (axi_bvalid, -7.9 here and -9.3 ps there, on
+  # the rebuild's layout), hence the larger margin on hold.
+  set output_hold_margin 3.0
+  set output_setup_margin 2.0
+  set channel [open $build_dir/$source.outputs]
+  set table [split [read -nonewline $channel] \n]
+  close $channel
+  set output_swaps {}
+  foreach entry $table {
+    lassign $entry port setup_base setup_changes
+    set cells [lsort -unique [lmap change $setup_changes {lindex $change 0}]]
+    lassign [flavour_changes $port $cells min] hold_base hold_changes
+    set options {}
+    foreach name $cells {
+      set list [list [list $name "" 0.0 0.0]]
+      foreach change $setup_changes {
+        lassign $change cell master setup_change
+        if {$cell ne $name} {
+          continue
+        }
+        foreach other $hold_changes {
+          if {[lindex $other 0] eq $cell && [lindex $other 1] eq $master} {
+            lappend list [list $cell $master [lindex $other 2] $setup_change]
+          }
+        }
+      }
+      lappend options $list
+    }
+    set best {}
+    set best_value 0.0
+    set choices [list {{} 0.0 0.0}]
+    foreach list $options {
+      set next {}
+      foreach choice $choices {
+        lassign $choice picked hold setup
+        foreach option $list {
+          lassign $option cell master hold_change setup_change
+          set picked_next $picked
+          if {$master ne ""} {
+            lappend picked_next [list $cell $master]
+          }
+          lappend next [list $picked_next [expr {$hold + $hold_change}] [expr {$setup + $setup_change}]]
+        }
+      }
+      set choices $next
+    }
+    foreach choice $choices {
+      lassign $choice picked hold setup
+      set value [expr {min($hold_base + $hold - $output_hold_margin,
+                           $setup_base + $setup - $output_setup_margin)}]
+      if {$best eq "" || $value > $best_value} {
+        set best_value $value
+        set best $choice
+      }
+    }
+    lassign $best picked hold setup
+    foreach pair $picked {
+      lassign $pair cell master
+      replace_cell [get_cells $cell] $master
+      lappend output_swaps "$cell $master"
+    }
+    puts [format "eco: %s: hold %.1f, setup %.1f ps before; %d swaps, hold %.1f ps (predicted %.1f), setup at SS predicted %.1f ps" \
+      $port $hold_base $setup_base [llength $picked] [port_slack $port min] [expr {$hold_base + $hold}] \
+      [expr {$setup_base + $setup}]]
+  }
+  set channel [open $build_dir/$target.outputs w]
+  puts -nonewline $channel [join $output_swaps \n]
+  close $channel
+  puts "eco: [llength $output_swaps] cells on AXI output paths swapped, hold after [format %.1f [worst_slack min]] ps"
 }
 
 report_design_area

@@ -252,51 +252,129 @@ proc balance_port_registers {} {
 # FAR REGISTERS
 # A port register that lies far from its clock leaf comes late at any level
 # of the tree that it hangs from: after the first route, the reset copy that
-# serves the east column's sampler was reached by 95 ps of wire at 283 ps of
-# slew. Such a register moves beside the driver of the net on its own branch
-# whose arrival is nearest the mean, and joins that net. The moved cells are
-# returned for legalizing.
-proc move_late_port_registers {} {
+# serves the east column's sampler, u_reset.g_unit_copy[12], stood at
+# (450, 68) um on a leaf driven from (262, 52) um through two repair buffers,
+# and came 68.6 ps after the mean at SS. Moved beside the driver of a net
+# nearer the mean, it stood 190 um from its four loads, whose net read 644 ps
+# of slew at SS after the route, and the clock net that it joined read
+# 86.6 ps at a clock pin at TT (single round, rebuild from a clean checkout).
+# Such a register now stays where it is and joins the nearest leaf of the
+# ungated register tree whose registers arrive within the aim of the mean.
+# The buffers that fed only it are removed, so that no driver is left
+# without a load. The result is the registers rehung and the nets that need
+# new wires.
+set rehang_max_um 80.0
+
+# Leaf nets of the ungated register tree, as a dictionary from the net's
+# name to its registers' clock pins, driven by a buffer.
+proc register_leaves {registers} {
+  set leaves {}
+  foreach iterm $registers {
+    set net [$iterm getNet]
+    set driver [skew_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    dict lappend leaves [$net getName] $iterm
+  }
+  set ungated {}
+  dict for {name iterms} $leaves {
+    lassign [skew_branch [lindex $iterms 0]] nets gated
+    if {!$gated} {
+      dict set ungated $name $iterms
+    }
+  }
+  return $ungated
+}
+
+proc pin_distance {a b} {
+  lassign [$a getAvgXY] found ax ay
+  lassign [$b getAvgXY] found bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# The buffers up a branch whose output drives nothing any more go, each
+# with its output net; the first net that still has a load is returned,
+# since it lost a pin.
+proc remove_unloaded_branch {net} {
+  set block [ord::get_db_block]
+  while {$net ne "NULL" && $net ne $::skew_clock_net} {
+    set driver [skew_driver $net]
+    if {$driver eq "" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      return $net
+    }
+    set input [[$inst findITerm A] getNet]
+    puts "skew: [$inst getName] drives nothing now and goes, with [$net getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+  return $net
+}
+
+proc rehang_late_port_registers {} {
   set registers [core_register_clock_pins]
   set mean [skew_mean $registers]
-  set moved {}
+  set leaves [register_leaves $registers]
+  # Each leaf's arrival is that of its first register.
+  set leaf_arrival {}
+  dict for {name iterms} $leaves {
+    dict set leaf_arrival $name [skew_arrival [lindex $iterms 0]]
+  }
+  set rehung {}
+  set nets {}
   foreach iterm [port_register_clock_pins] {
     set arrival [skew_arrival $iterm]
     if {$arrival - $mean <= $::skew_limit_ps} {
       continue
     }
     set inst [$iterm getInst]
-    lassign [skew_branch $iterm] nets gated
+    lassign [skew_branch $iterm] branch gated
     if {$gated} {
       puts [format "skew: %s at %.1f ps is behind a clock gate and stays" [$inst getName] $arrival]
       continue
     }
+    set old [$iterm getNet]
     set best ""
-    foreach net $nets {
-      set driver [skew_driver $net]
-      if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+    set best_distance 0
+    dict for {name iterms} $leaves {
+      if {$name eq [$old getName] || abs([dict get $leaf_arrival $name] - $mean) > $::skew_aim_ps} {
         continue
       }
-      set out [skew_arrival $driver]
-      if {$best eq "" || abs($out - $mean) < abs([lindex $best 1] - $mean)} {
-        set best [list $net $out $driver]
+      foreach pin $iterms {
+        set distance [pin_distance $iterm $pin]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $name
+          set best_distance $distance
+        }
       }
     }
-    if {$best eq ""} {
+    if {$best eq "" || [dbu_to_um $best_distance] > $::rehang_max_um} {
+      puts [format "skew: %s at %.1f ps has no leaf near the mean within %.0f um and stays" \
+        [$inst getName] $arrival $::rehang_max_um]
       continue
     }
-    lassign $best net out driver
+    set leaf [[ord::get_db_block] findNet $best]
     $iterm disconnect
-    $iterm connect $net
-    $inst setLocation {*}[[$driver getInst] getLocation]
-    lappend moved $inst
-    puts [format "skew: %s from %.1f ps to beside %s (%.1f ps at its output), mean %.1f ps" \
-      [$inst getName] $arrival [[$driver getInst] getName] $out $mean]
+    $iterm connect $leaf
+    dict set nets $best $leaf
+    set left [remove_unloaded_branch $old]
+    if {$left ne "NULL"} {
+      dict set nets [$left getName] $left
+    }
+    lappend rehung [$inst getName]
+    puts [format "skew: %s from %.1f ps onto %s (%.1f ps, nearest register %.1f um away), mean %.1f ps" \
+      [$inst getName] $arrival $best [dict get $leaf_arrival $best] [dbu_to_um $best_distance] $mean]
   }
   skew_refresh
-  foreach inst $moved {
-    puts [format "skew: %s at %.1f ps after the move, mean %.1f ps" [$inst getName] \
+  foreach name $rehung {
+    set inst [[ord::get_db_block] findInst $name]
+    puts [format "skew: %s at %.1f ps after the move, mean %.1f ps" $name \
       [skew_arrival [$inst findITerm CLK]] [skew_mean $registers]]
   }
-  return $moved
+  return [list $rehung $nets]
 }
