@@ -153,6 +153,13 @@ if {$part eq "skew"} {
 # nets that this session makes are judged by placement estimates.
 set slew_limit 320.0
 set slew_share 0.85
+# The late session (ECO_LATE) runs the slew part once more on the layout
+# that the round's route gave, on its own extraction, for the nets over the
+# limit itself.
+set late [expr {[info exists ::env(ECO_LATE)] && $::env(ECO_LATE)}]
+if {$late} {
+  set slew_share 1.0
+}
 # The load count from which a net counts as wide, and the straight run of
 # wire from which a net gets a repeater at the run's middle. Runs under
 # 60 um lie in the south strip's crossbar, where a repeater takes tracks that
@@ -350,6 +357,29 @@ if {$part eq "slew"} {
     # and comes back round the bank: on the rebuild's routed layout three
     # such nets from BUFx2 drivers to bank pin buffers read 327 to 377 ps at
     # SS, and an SLVT driver alone brought 377 ps down only to 344 ps.
+    # In the late session, a bank's output over the limit whose net runs
+    # over a bank to cells of the top gets a repeater-sized pin buffer and
+    # comes back round the bank too: bank_scan_out[17], u_bank2's scan
+    # output to a fill register's scan input, read 323.7 ps at SS after the
+    # second single-round try's route.
+    if {$late && [wire_over_bank $db_net] && [on_bank [lindex $driver 2]]} {
+      set bank_loads 0
+      set worst 0.0
+      foreach entry $loads {
+        incr bank_loads [on_bank [lindex $entry 2]]
+        set worst [expr {max($worst, [get_property [lindex $entry 2] slew_max])}]
+      }
+      if {$bank_loads == 0 && $worst > $slew_limit} {
+        set bank_pin [sta::sta_to_db_pin [lindex $driver 2]]
+        insert_buffer -buffer_cell $repeater_cell -net [get_nets $name] \
+          -location [bank_pin_location $bank_pin] -buffer_name eco_bank_pin -net_name eco_bank_pin_net
+        [$bank_pin getNet] setDoNotTouch 1
+        puts [format "eco: %s: its wire runs over a bank from a bank pin, %.1f ps at a load; pin buffered" \
+          $name $worst]
+        dict incr counts pin
+        continue
+      }
+    }
     if {[wire_over_bank $db_net]} {
       set inst [[sta::sta_to_db_pin [lindex $driver 2]] getInst]
       set master [[$inst getMaster] getName]
@@ -922,8 +952,9 @@ if {$part ne "route"} {
 # session (of three) from the source database, which takes the listed nets'
 # wires off first. The nets that stopped earlier runs of this layout
 # (response_slot_q[49]_reg/SI in the third round and in the single round's
-# first try) are routed fresh from the first pass.
-set fresh_nets {_06390_}
+# first try) are routed fresh from the first pass: top.mk names them in
+# ECO_FRESH_NETS for the round's route.
+set fresh_nets [expr {[info exists ::env(ECO_FRESH_NETS)] ? $::env(ECO_FRESH_NETS) : {}}]
 proc unwired_count {block} {
   set count 0
   foreach net [$block getNets] {

@@ -168,6 +168,10 @@ if {$corner eq "slow"} {
       break
     }
   }
+  # The slew swaps and the AXI outputs' choice serve the repaired layout
+  # (VT_OUTPUTS, from top.mk), not the first route's.
+  set outputs [expr {[info exists ::env(VT_OUTPUTS)] && $::env(VT_OUTPUTS)}]
+
   # SLEW
   # A pin over the 320 ps limit gets its net's driver in SLVT, whose stronger
   # drive steepens the edge (at SS on the rebuild's routed layout: 347.8 to
@@ -175,7 +179,7 @@ if {$corner eq "slow"} {
   # The pins that stay over the limit are listed.
   set_max_transition 320 [current_design]
   set slew_swaps 0
-  foreach check [list 0 1] {
+  foreach check [expr {$outputs ? {0 1} : {}}] {
     sta::redirect_string_begin
     report_check_types -max_slew -violators -digits 1
     set text [sta::redirect_string_end]
@@ -216,7 +220,7 @@ if {$corner eq "slow"} {
 
   # AXI OUTPUTS: SETUP SIDE
   set channel [open $build_dir/$target.outputs w]
-  foreach port [core_clock_axi_outputs] {
+  foreach port [expr {$outputs ? [core_clock_axi_outputs] : {}}] {
     set cells [output_path_cells $port]
     lassign [flavour_changes $port $cells max] base changes
     puts $channel [list $port $base $changes]
@@ -249,7 +253,6 @@ if {$corner eq "slow"} {
   file rename -force $build_dir/$target.tmp.odb $build_dir/$target.odb
   exit
 } else {
-  # Hold: each path under zero at this corner gives back the swaps on it.
   set channel [open $build_dir/$source.swaps]
   set swapped [dict create]
   # Split by hand: a name's backslashes are part of it, not list escapes.
@@ -259,25 +262,14 @@ if {$corner eq "slow"} {
   }
   close $channel
   puts "eco: hold before [format %.1f [worst_slack min]] ps, [dict size $swapped] swapped cells"
-  set reverted 0
-  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-      -slack_max 0] {
-    foreach name [path_instances $path] {
-      if {[dict exists $swapped $name]} {
-        replace_cell [get_cells $name] [dict get $swapped $name]
-        dict unset swapped $name
-        incr reverted
-      }
-    }
-  }
-  set channel [open $swap_list w]
-  dict for {name master} $swapped {
-    puts $channel "$name $master"
-  }
-  close $channel
-  puts "eco: $reverted swaps taken back, hold after [format %.1f [worst_slack min]] ps"
 
   # AXI OUTPUTS: HOLD SIDE AND CHOICE
+  # This comes before the hold check below, on the flavours that the slow
+  # session measured: taken after it, the choice read setup +11.3 ps on
+  # axi_bvalid where the check had given back two of the slow session's
+  # swaps on that path, and the layout read -21.6 ps (second single-round
+  # try). The path's cells then leave the swap list, so that the check
+  # leaves their flavours as chosen.
   # Each cell keeps its flavour or takes one of the others; the choice
   # maximises the smaller of hold here and setup at SS as predicted, each
   # less its margin, over every combination of the path's cells. This
@@ -286,13 +278,19 @@ if {$corner eq "slow"} {
   # the rebuild's layout), hence the larger margin on hold.
   set output_hold_margin 3.0
   set output_setup_margin 2.0
-  set channel [open $build_dir/$source.outputs]
-  set table [split [read -nonewline $channel] \n]
-  close $channel
+  set table {}
+  if {[info exists ::env(VT_OUTPUTS)] && $::env(VT_OUTPUTS)} {
+    set channel [open $build_dir/$source.outputs]
+    set table [split [read -nonewline $channel] \n]
+    close $channel
+  }
   set output_swaps {}
   foreach entry $table {
     lassign $entry port setup_base setup_changes
     set cells [lsort -unique [lmap change $setup_changes {lindex $change 0}]]
+    foreach name $cells {
+      dict unset swapped $name
+    }
     lassign [flavour_changes $port $cells min] hold_base hold_changes
     set options {}
     foreach name $cells {
@@ -351,6 +349,26 @@ if {$corner eq "slow"} {
   puts -nonewline $channel [join $output_swaps \n]
   close $channel
   puts "eco: [llength $output_swaps] cells on AXI output paths swapped, hold after [format %.1f [worst_slack min]] ps"
+
+  # HOLD CHECK
+  # Each path under zero at this corner gives back the swaps on it.
+  set reverted 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max 0] {
+    foreach name [path_instances $path] {
+      if {[dict exists $swapped $name]} {
+        replace_cell [get_cells $name] [dict get $swapped $name]
+        dict unset swapped $name
+        incr reverted
+      }
+    }
+  }
+  set channel [open $swap_list w]
+  dict for {name master} $swapped {
+    puts $channel "$name $master"
+  }
+  close $channel
+  puts "eco: $reverted swaps taken back, hold after [format %.1f [worst_slack min]] ps"
 }
 
 report_design_area

@@ -50,7 +50,7 @@ top_report:    $(TOP_BUILD)/reports/3_place.txt
 top_cts:       $(TOP_BUILD)/4_cts.odb
 top_groute:    $(TOP_BUILD)/5_1_grt.odb
 top_route:     $(TOP_BUILD)/5_route.odb
-top_eco:       $(TOP_BUILD)/5_11_route.odb
+top_eco:       $(TOP_BUILD)/5_15_route.odb
 top_vt:        $(TOP_BUILD)/5_4_vt.odb
 top_fill:      $(TOP_BUILD)/final.odb
 top_gds:       $(TOP_BUILD)/final.gds
@@ -169,15 +169,15 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/.route.sum
 # Setup misses on the routed layout are mended by swapping the cells of each
 # failing path to SLVT, which moves no cell and no wire; the fast session
 # takes back any swap on a path that then misses hold.
-$(TOP_BUILD)/.vt_setup.sum: $(TOP_BUILD)/5_route.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS)
-$(TOP_BUILD)/5_3_vt.odb: $(TOP_BUILD)/.vt_setup.sum
-	$(call run_stage,$(TOP_LOGS),vt_setup,$(TOP_ENV) ECO_CORNER=slow ECO_SOURCE=5_route \
-	  ECO_TARGET=5_3_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
-
-$(TOP_BUILD)/.vt_hold.sum: $(TOP_BUILD)/5_3_vt.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS)
-$(TOP_BUILD)/5_4_vt.odb: $(TOP_BUILD)/.vt_hold.sum
-	$(call run_stage,$(TOP_LOGS),vt_hold,$(TOP_ENV) ECO_CORNER=fast ECO_SOURCE=5_3_vt \
-	  ECO_TARGET=5_4_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
+# vt_session NAME,CORNER,SOURCE,TARGET[,ENV]
+define vt_session
+$(TOP_BUILD)/.$(1).sum: $(TOP_BUILD)/$(3).odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) $(TOP_CONSTRAINTS)
+$(TOP_BUILD)/$(4).odb: $(TOP_BUILD)/.$(1).sum
+	$$(call run_stage,$(TOP_LOGS),$(1),$(TOP_ENV) $(5) ECO_CORNER=$(2) ECO_SOURCE=$(3) \
+	  ECO_TARGET=$(4) $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
+endef
+$(eval $(call vt_session,vt_setup,slow,5_route,5_3_vt))
+$(eval $(call vt_session,vt_hold,fast,5_3_vt,5_4_vt))
 
 # ECO ROUND
 # The routed layout is repaired on the SPEF that the threshold-voltage stage
@@ -190,12 +190,12 @@ ECO_INPUTS := flow/lib/top_eco.tcl flow/lib/hold_cells.tcl flow/$(TOP)/route.tcl
 	$(TOP_CONSTRAINTS) $(SHIFT_SDC)
 ECO_ENV := $(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) ECO_SPEF=5_3_vt
 
-# eco_session NAME,PART,CORNER,SDC,SOURCE,TARGET
+# eco_session NAME,PART,CORNER,SDC,SOURCE,TARGET[,ENV]
 define eco_session
 $(TOP_BUILD)/.eco_$(1).sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
 $(TOP_BUILD)/.eco_$(1).sum: $(TOP_BUILD)/$(5).odb $(ECO_INPUTS)
 $(TOP_BUILD)/$(6).odb: $(TOP_BUILD)/.eco_$(1).sum
-	$$(call run_stage,$(TOP_LOGS),eco_$(1),$(ECO_ENV) ECO_PART=$(2) ECO_CORNER=$(3) ECO_SDC=$(4) \
+	$$(call run_stage,$(TOP_LOGS),eco_$(1),$(ECO_ENV) $(7) ECO_PART=$(2) ECO_CORNER=$(3) ECO_SDC=$(4) \
 	  ECO_SOURCE=$(5) ECO_TARGET=$(6) $(ROUTE_OPENROAD) flow/lib/top_eco.tcl)
 endef
 $(eval $(call eco_session,skew,skew,slow,$(TOP_SDC),5_4_vt,5_5_skew))
@@ -205,32 +205,44 @@ $(eval $(call eco_session,design,design,slow,$(TOP_SDC),5_7_path,5_8_design))
 $(eval $(call eco_session,hold,hold,fast,$(TOP_SDC),5_8_design,5_9_hold))
 $(eval $(call eco_session,shift,hold,fast,$(SHIFT_SDC),5_9_hold,5_10_shift))
 
+# eco_route NAME,SOURCE,TARGET[,ENV]
 # A route session that the router stops (DRT-1231) writes the net to
-# 5_11_route.unroute, and the next of three sessions starts from the list.
-$(TOP_BUILD)/.eco_route.sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
-$(TOP_BUILD)/.eco_route.sum: $(TOP_BUILD)/5_10_shift.odb $(ECO_INPUTS)
-$(TOP_BUILD)/5_11_route.odb: $(TOP_BUILD)/.eco_route.sum
-	@rm -f $(TOP_BUILD)/5_11_route.unroute
-	$(call run_stage,$(TOP_LOGS),eco_route,for attempt in 1 2 3; do $(ECO_ENV) ECO_PART=route \
-	  ECO_CORNER=slow ECO_SDC=$(TOP_SDC) ECO_SOURCE=5_10_shift ECO_TARGET=5_11_route \
+# TARGET.unroute, and the next of three sessions starts from the list.
+define eco_route
+$(TOP_BUILD)/.eco_$(1).sum: private TOP_STAMP = $(TOOLS) threads=$(ROUTE_THREADS) block=$(TOP)
+$(TOP_BUILD)/.eco_$(1).sum: $(TOP_BUILD)/$(2).odb $(ECO_INPUTS)
+$(TOP_BUILD)/$(3).odb: $(TOP_BUILD)/.eco_$(1).sum
+	@rm -f $(TOP_BUILD)/$(3).unroute
+	$$(call run_stage,$(TOP_LOGS),eco_$(1),for attempt in 1 2 3; do $(ECO_ENV) $(4) ECO_PART=route \
+	  ECO_CORNER=slow ECO_SDC=$(TOP_SDC) ECO_SOURCE=$(2) ECO_TARGET=$(3) \
 	  $(ROUTE_OPENROAD) flow/lib/top_eco.tcl && break; \
-	  test $$attempt -lt 3 && test -s $(TOP_BUILD)/5_11_route.unroute || exit 1; done)
+	  test $$$$attempt -lt 3 && test -s $(TOP_BUILD)/$(3).unroute || exit 1; done)
+endef
+# The net that stopped earlier routes of this layout (DRT-1231 at
+# response_slot_q[49]_reg/SI) is routed fresh from the first pass.
+$(eval $(call eco_route,route,5_10_shift,5_11_route,ECO_FRESH_NETS=_06390_))
 
 # The threshold-voltage stage runs again on the repaired layout, since the
 # hold sessions judge no setup at SS.
-$(TOP_BUILD)/.vt_eco_setup.sum: $(TOP_BUILD)/5_11_route.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) \
-	$(TOP_CONSTRAINTS)
-$(TOP_BUILD)/5_12_vt.odb: $(TOP_BUILD)/.vt_eco_setup.sum
-	$(call run_stage,$(TOP_LOGS),vt_eco_setup,$(TOP_ENV) ECO_CORNER=slow ECO_SOURCE=5_11_route \
-	  ECO_TARGET=5_12_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
+# With VT_OUTPUTS, the slow session also gives SLVT drivers to pins over the
+# slew limit and both sessions choose the AXI outputs' flavours.
+$(eval $(call vt_session,vt_eco_setup,slow,5_11_route,5_12_vt,VT_OUTPUTS=1))
+$(eval $(call vt_session,vt_eco_hold,fast,5_12_vt,5_13_vt,VT_OUTPUTS=1))
 
-$(TOP_BUILD)/.vt_eco_hold.sum: $(TOP_BUILD)/5_12_vt.odb flow/lib/top_vt_eco.tcl $(TOP_CORNERS) \
-	$(TOP_CONSTRAINTS)
-$(TOP_BUILD)/5_13_vt.odb: $(TOP_BUILD)/.vt_eco_hold.sum
-	$(call run_stage,$(TOP_LOGS),vt_eco_hold,$(TOP_ENV) ECO_CORNER=fast ECO_SOURCE=5_12_vt \
-	  ECO_TARGET=5_13_vt $(TOP_OPENROAD) flow/lib/top_vt_eco.tcl)
+# LATE SLEW
+# The round's route moves nets that no session touched, and nets that the
+# slew session made are judged there by estimates only: after the second
+# single-round try's route, five pins read 323.7 to 344.3 ps at SS (a new
+# repeater's 200 um net, a BUFx3 driving 166 um, a bank's scan output over
+# a bank). The slew session runs again on the routed layout's own
+# extraction for the nets over the limit itself, a second route routes its
+# nets, and the threshold-voltage stage runs on that layout again.
+$(eval $(call eco_session,late_slew,slew,slow,$(TOP_SDC),5_13_vt,5_14_slew,ECO_SPEF=5_12_vt ECO_LATE=1))
+$(eval $(call eco_route,late_route,5_14_slew,5_15_route))
+$(eval $(call vt_session,vt_late_setup,slow,5_15_route,5_16_vt,VT_OUTPUTS=1))
+$(eval $(call vt_session,vt_late_hold,fast,5_16_vt,5_17_vt,VT_OUTPUTS=1))
 
-TOP_ROUTED := 5_13_vt
+TOP_ROUTED := 5_17_vt
 $(TOP_BUILD)/.fill.sum: $(TOP_BUILD)/$(TOP_ROUTED).odb flow/lib/fill.tcl $(TOP_LIBRARY)
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/.fill.sum
 	$(call run_stage,$(TOP_LOGS),fill,$(TOP_ENV) FILL_SOURCE=$(TOP_ROUTED) $(TOP_OPENROAD) flow/lib/fill.tcl)
