@@ -348,8 +348,9 @@ shift.
    * - ``tillite_l1``, whole chain
      - 8
      - 2,911 to 2,916 flops, chains 0, 1, 2, 4, 5 and 7 invert the pattern
-     - ``scripts/scan_shift`` on top route 4, fourth ECO round, with bank
-       run 6 (runs/tillite_l1_eco_4.rst)
+     - ``scripts/scan_shift`` on run 26, with bank run 6
+       (runs/tillite_l1_single_round_2.rst; top route 4's fourth ECO round
+       gave the same lengths)
    * - ``l1_bank`` segment
      - 8
      - 460 flops (chain 0) and 461 (chains 1 to 7)
@@ -398,18 +399,23 @@ Open items
 ----------
 
 Sign-off passes on both levels: ``l1_bank`` in bank run 6 and its release
-run, ``tillite_l1`` in the whole sign-off run of top route 4's fourth ECO
-round and its release run (``doc/release.rst`` gives the figures and the
-runs). ``signoff/pending`` is empty. Open or listed for the receiving team:
+run, ``tillite_l1`` in the whole sign-off run of run 26, the committed
+flow's single ECO round with its late slew session
+(runs/tillite_l1_single_round_2.rst). The package's views are made from
+those layouts. Release 1.0 (``doc/release.rst``) delivered the four-round
+top of top route 4, whose release run also passed. ``signoff/pending`` is
+empty. Open or listed for the receiving team:
 
 - The bank-to-bank scan links above: up to 990 ps of transition at a
-  bank's ``scan_in`` in the shift mode; bank pins have no sign-off limit.
-- The tightest margins of the top at sign-off: output setup +6.5 ps at SS
-  and output hold +2.7 ps at FF on ``axi_bvalid``, shift-mode hold +6.6 ps
-  at FF (``axi_araddr[2]`` to ``axi_rdata[1]_reg``), port skew 45.8 ps of
-  50, clock pin slew 54.9 ps of 60 at TT, and the worst data slew 313.6 ps
-  of 320 at a bank pin buffer's input.
-- Flat timing across both levels: setup +5 ps at SS and hold +3 ps at FF
+  bank's ``scan_in`` in the shift mode, as read on top route 4 (run 26's
+  flow reads 22 bank pins over 320 ps at SS, the figure not taken); bank
+  pins have no sign-off limit.
+- The tightest margins of the top at sign-off (run 26): output setup
+  +4.4 ps at SS and output hold +3.5 ps at FF on ``axi_bvalid``, internal
+  and shift-mode hold +6.7 ps at FF, port skew 46.0 ps of 50, clock pin
+  slew 53.4 ps of 60 at TT, and the worst data slew 319.5 ps of 320 at
+  ``place15610/A``.
+- Flat timing across both levels: setup +4 ps at SS and hold +4 ps at FF
   (``scripts/flat_timing``, every loaded driver annotated).
 - The SRAM macros have typical timing views only, so paths that touch them
   are estimates at SS and FF (sign-off's note).

@@ -81,9 +81,10 @@ its flops hold responses in the landing buffers and the output skids. The top is
 planned at 31,000 cells from here on. Measured later: the partition has 15,598 logic
 cells at synthesis after the path fixes and 19,845 routed (bank run 5); the top
 has 28,164 at synthesis and 44,634 cells at global route on the third floorplan,
-with 2,568 partition pin buffers and about 4,500 hold buffers, and 45,271 cells
-routed after the fourth ECO round on top route 4 (``scripts/vt_share``). The
-whole is 45,271 + 4 x 19,845 = 124,651 cells against the requirements' 95,000.
+with 2,568 partition pin buffers and about 4,500 hold buffers, 45,271 cells
+routed after the fourth ECO round on top route 4, and 45,225 routed by the
+committed flow's single ECO round (run 26, ``scripts/vt_share``). The whole
+is 45,225 + 4 x 19,845 = 124,605 cells against the requirements' 95,000.
 
 Partition interface
 -------------------

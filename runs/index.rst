@@ -288,6 +288,18 @@ standard-cell area without macros and taps.
      - 0; routing, DRC and LVS pass
      - 7,293
      - `single ECO round <tillite_l1_single_round.rst>`_
+   * - 26
+     - tillite_l1
+     - single ECO round, second try, from run 25's ``5_4_vt`` (flow of
+       commit 0ea7c75): reset copy rehung, AXI output delay buffers and
+       flavour choice, late slew session and second route; SIGNOFF PASS
+     - +4.4
+     - 0
+     - +3.5 (output hold at FF; +6.7 internal and in the shift mode)
+     - 0
+     - 0; routing, DRC and LVS pass
+     - 7,295
+     - `single ECO round, second try <tillite_l1_single_round_2.rst>`_
 
 The cell counts at each synthesis and the choice of the response queue depth
 are in `cell counts <cell_counts.rst>`_.

@@ -7,25 +7,27 @@ distance search, and an AXI4-Lite register block. It is built in ASAP7 for
 1.0 GHz at SS (0.63 V, 100 C) as one hardened bank partition, `l1_bank`, placed
 four times under the top level `tillite_l1`.
 
-Release 1.0 (tag `v1.0`) is signed off at both levels. The partition
-`l1_bank` ends its whole sign-off run in SIGNOFF PASS at 53.0% utilization and
-a 28,062 um2 outline (bank run 6, the layout of bank run 5 with the current
-bench), and its release run (`signoff run --release`) in SIGNOFF PASS. The
-top, top route 4 after its fourth ECO round, passes every check of its whole
-sign-off run (run 21 in `runs/index.rst`; its verdict read FAIL only because
-`signoff/pending` still held the slew row that the round mended, and that row
-is removed), and its release run ends in SIGNOFF PASS. Flat timing across both
-levels passes at SS setup and FF hold. The release note is `doc/release.rst`.
+The committed flow signs off both levels. The partition `l1_bank` ends its
+whole sign-off run in SIGNOFF PASS at 53.0% utilization and a 28,062 um2
+outline (bank run 6, the layout of bank run 5 with the current bench), and
+its release run (`signoff run --release`) in SIGNOFF PASS; the committed
+flow rebuilds it byte for byte (run 25). The top, built by the committed
+flow's single ECO round with its late slew session and second route, ends
+its whole sign-off run in SIGNOFF PASS with 30 checks passed (run 26,
+runs/tillite_l1_single_round_2.rst, flow of commit 0ea7c75). That run
+started from the threshold-voltage stage after the first route
+(`5_4_vt.odb`), which a clean checkout gives byte for byte (run 25), and its
+edit sessions, rerun from the committed scripts, gave the same databases.
+`make signoff` has not been run end to end on this flow: its stages add up
+to about 6.1 hours here before the own checks, over the 5 hours asked
+(open items).
 
-The committed flow has since replaced the top's four ECO rounds with a single
-round and one detailed route, and one stage script now serves both levels.
-Its rebuild from a clean checkout (runs/tillite_l1_single_round.rst, run 25)
-gives the partition byte for byte and signed off, but the top misses three
-checks: 13 pins over the slew limit at SS (worst 644 ps), output hold at FF
-by 9.3 ps, and clock pin slew at TT (86.6 ps against 60 at 3 pins). That layout is not signed off, so the top figures below are
-still those of release 1.0, whose flow is the one at tag `v1.0`.
+Release 1.0 (tag `v1.0`, release note `doc/release.rst`) is the earlier
+signed-off pair: the same partition and the top of the four-round flow (top
+route 4 after its fourth ECO round, run 21), with release runs in SIGNOFF
+PASS at both levels.
 
-![tillite_l1 routed, top route 4 after its fourth ECO round](runs/pictures/tillite_l1_final_eco4.png)
+![tillite_l1 routed, single ECO round, second try (run 26)](runs/pictures/tillite_l1_final_single_2.png)
 
 ## Targets and results
 
@@ -33,61 +35,61 @@ Figures come from the runs named in the last column (runs/index.rst lists
 every run). Bank run 5 is the fifth whole sign-off run of `l1_bank`, made with
 the flow and RTL of commit 06122be; bank run 6 signs off the same layout with
 the bench of commit ce9e478, and the bank release run (commit 3d6b5bb) judges
-it with the release bars. Top route 4 (runs/tillite_l1_route_4.rst) was
-built with the flow of commit fc1e27e and its second ECO round with that of
-commit 43e510d; its third and fourth ECO rounds (runs/tillite_l1_eco_3.rst,
-runs/tillite_l1_eco_4.rst, "round 4") with the flow of commit 01d75bb (tag
-`v1.0`). The top's sign-off figures are those of round 4's whole sign-off
-run, recorded in `runs/signoff.csv`.
+it with the release bars. Run 26 is the committed flow's top
+(runs/tillite_l1_single_round_2.rst): the first route of top route 4, one ECO
+round, a late slew session and a second route, signed off by its whole
+sign-off run, which ran without `--record`, so that `runs/signoff.csv` keeps
+release 1.0's figures. Release 1.0's top figures (top route 4 after its fourth
+ECO round) are in `doc/release.rst`.
 
 | target (requirements) | measured | source | status |
 |---|---|---|---|
-| load-hit latency at most 6 cycles to every bank | 6 to each bank, on RTL and on the final netlists of both levels together | bench `test=latency` under signoff and `make latency_table` (`handoff/latency.rst`), top route 4 round 4 with bank run 5 | met |
-| four hits per cycle, 128 B per cycle | 128 B per cycle | bench `test=workload` under signoff, top route 4 | met |
+| load-hit latency at most 6 cycles to every bank | 6 to each bank, on RTL and on the final netlists of both levels together | bench `test=latency` under signoff and `make latency_table` (`handoff/latency.rst`), run 26 with bank run 5 | met |
+| four hits per cycle, 128 B per cycle | 128 B per cycle | bench `test=workload` under signoff, run 26 | met |
 | 1.0 GHz at SS with 5% OCV, setup, partition | +18.4 ps | bank runs 5 and 6 | met |
 | hold at FF, partition | +7.7 ps | bank runs 5 and 6 | met |
-| 1.0 GHz at SS, top | +6.5 ps (output setup on `axi_bvalid`; +13.8 ps on internal paths at SS); passes in both modes at every corner | top route 4 round 4, sign-off | met |
-| hold at FF, top | +2.7 ps (output hold on `axi_bvalid`), +10.3 ps on internal paths, +6.6 ps in the shift mode; passes at every corner (round 2: -1.0 ps in the shift mode) | top route 4 round 4, sign-off | met |
-| port skew and clock slew, top | 45.8 ps at SS against 50 (0 of 3,136 port registers over); clock pin slew 54.9 ps at TT against 60 | top route 4 round 4, sign-off | met |
-| slew and capacitance, top | 0 pins over 320 ps at every corner, worst `bank_pin_buffer16251/A` at 313.6 ps at SS (round 2: 89 pins, round 3: 4 pins) | top route 4 round 4, sign-off | met |
-| flat timing across both levels | setup +5 ps at SS, hold +3 ps at FF and +18 ps at SS; every loaded driver annotated | `scripts/flat_timing`, top route 4 round 4 with bank run 6 | met |
-| scan shift through every chain on the final netlists | top: 8 chains of 2,911 to 2,916 flops, clean; partition: 8 chains, clean | `scripts/scan_shift`, top route 4 round 4 with bank run 6, bank run 4 | met |
+| 1.0 GHz at SS, top | +4.4 ps (output setup on `axi_bvalid`; +19.2 ps on internal paths); passes in both modes at every corner | run 26, sign-off | met |
+| hold at FF, top | +3.5 ps (output hold on `axi_bvalid`), +6.7 ps on internal paths and in the shift mode; passes at every corner (run 25: -9.3 ps) | run 26, sign-off | met |
+| port skew and clock slew, top | 46.0 ps at SS against 50 (0 of 3,136 port registers over); clock pin slew 53.4 ps at TT against 60 (run 25: 86.6 ps) | run 26, sign-off | met |
+| slew and capacitance, top | 0 pins over 320 ps at every corner, worst `place15610/A` at 319.5 ps at SS (run 25: 13 pins) | run 26, sign-off | met |
+| flat timing across both levels | setup +4 ps at SS, hold +4 ps at FF and +23 ps at SS; every loaded driver annotated | `scripts/flat_timing`, run 26 with bank run 6 | met |
+| scan shift through every chain on the final netlists | top: 8 chains of 2,911 to 2,916 flops, clean; partition: 8 chains, clean | `scripts/scan_shift`, run 26 with bank run 6, bank run 5 | met |
 | no control output unknown after reset (four-state) | 0 unknown in each of three reset sequences, RTL and both synthesized netlists | `scripts/reset_xcheck` | met |
 | partition utilization 53% | 53.0% routed, spare cells counted | bank run 5 | met |
-| plain channels at most 12 um | 11.544 um and 11.520 um | top floorplan, top route 4 | met |
-| SLVT at most 35% of cells at each level | 4.4% bank, 9.1% top (4,134 of 45,271 cells) on the final netlists | `scripts/vt_share`, bank run 5, top route 4 round 4 | met |
-| static IR drop at most 3% per rail (partition share 1.0%, top 2.0%) | partition 0.60% (VDD) and 0.62% (VSS); top 1.48% (VDD, at `u_bank2`) and 1.65% (VSS); 2.08% and 2.27% per rail | bank run 5, top route 4 round 4 | met |
+| plain channels at most 12 um | 11.544 um and 11.520 um | top floorplan, top route 4 (the floorplan of run 26) | met |
+| SLVT at most 35% of cells at each level | 4.4% bank, 9.2% top (4,147 of 45,225 cells) on the final netlists | `scripts/vt_share`, bank run 5, run 26 | met |
+| static IR drop at most 3% per rail (partition share 1.0%, top 2.0%) | partition 0.60% (VDD) and 0.62% (VSS); top 1.48% (VDD, at `u_bank2`) and 1.64% (VSS); 2.08% and 2.26% per rail | bank run 5, run 26 | met |
 | 50 SRAM macros | 32 + 16 + 2 | RTL and both floorplans | met |
-| about 95,000 cells (20,000 a partition, 15,000 top) | 15,598 a partition and 29,173 top synthesized; 19,845 a partition and 45,271 top placed (124,651) | sign-off figures synth_cells, bank run 5; `scripts/vt_share`, top route 4 round 4 | recorded, not padded |
+| about 95,000 cells (20,000 a partition, 15,000 top) | 15,598 a partition and 29,173 top synthesized; 19,845 a partition and 45,225 top placed (124,605) | sign-off figures synth_cells, bank run 5; `scripts/vt_share`, run 26 | recorded, not padded |
 | DRC and LVS, partition | pass | bank runs 5 and 6 | met |
-| DRC and LVS, top | pass; routing check clean | top route 4 round 4, sign-off | met |
-| both levels sign off flat | bank SIGNOFF PASS and release run SIGNOFF PASS; top: every check passes (round 4's whole run, figures recorded in `runs/signoff.csv`), release run SIGNOFF PASS; flat timing passes | bank run 6 and bank release run, top route 4 round 4 and top release run | met |
+| DRC and LVS, top | pass; routing check clean | run 26, sign-off | met |
+| both levels sign off flat | bank SIGNOFF PASS and release run SIGNOFF PASS; top SIGNOFF PASS (run 26, 30 checks), its release run not yet run (release 1.0's top release run passed); flat timing passes | bank run 6 and bank release run, run 26 | met |
 
 ## Open items
 
-`signoff/pending` lists the three checks that the committed flow's top
-layout misses; release 1.0's layouts pass every check. What is open or listed
-besides:
+`signoff/pending` is empty: every check of both levels' whole sign-off runs
+passes on the committed flow's layouts. What is open or listed besides:
 
-- The single ECO round does not yet close the top. Rebuilt from a clean
-  checkout, its layout fails slew (13 pins over 320 ps at SS, 9 at TT and 5
-  at FF; the worst four, 643 to 644 ps, on the output of the reset copy that
-  the skew session moved beside a clock driver 190 um from its loads) and
-  output hold at FF (-9.3 ps, `axi_open[2]_reg` to `axi_bvalid`, 5 of 1,157
-  endpoints; -2.8 ps at TT) and clock pin slew at TT (86.6 ps against 60 at
-  `u_reset.g_bank_copy[1].reset_n_q_reg/CLK`, 3 of 8,570 pins, on the clock
-  net that the moved reset copy joined), while setup, internal hold, port
-  skew, IR, routing, DRC and LVS pass (run 25). The other slew misses are the
-  nets that the third and fourth rounds of top route 4 mended: a repeater's
-  new net judged by its placement estimate, the landing slots' long channel
-  net and bank pin buffers.
-- `make signoff` from a clean checkout has not ended in SIGNOFF PASS at both
-  levels, and does not fit in 5 hours: the stages of one clean run of the
-  committed flow add up to about 5.7 hours here (51 minutes for the
-  partition, about 3.8 hours of top stages of which the two detailed routes
-  take 2.9, 55 minutes for the top's sign-off run and 10 of own checks).
-  The rebuild itself was stopped once by the out-of-memory killer in its ECO
-  route and resumed by hand (run record).
+- `make signoff` from a clean checkout has not been run end to end on the
+  committed flow, and would not fit in 5 hours: the stage times of runs 25
+  and 26 add up to about 6.1 hours before the own checks (partition 51
+  minutes; top stages about 4.3 hours, of which the first route takes 98
+  minutes, the round's route 71 and the late route 35; the top's sign-off
+  run 57 minutes), and the own checks' scan shift runs in Icarus for over
+  half an hour. The round's route works the whole layout again (its first
+  pass took 17 to 36 minutes for 1,203 nets, the late route's 13 minutes for
+  16), so the first detailed route serves only to give the round its
+  extraction. Run 26 itself reached its layout from run 25's `5_4_vt.odb`,
+  and its late route was killed once by the out-of-memory killer beside a
+  sign-off run and run again alone (run record).
+- The AXI outputs that leave core_clk flops (`axi_awready`, `axi_wready`,
+  `axi_bvalid`, `axi_arready`, `axi_rvalid`) have a narrow window between
+  hold at FF and setup at SS, since axi_clk's latency passes the divider and
+  the clock mux: run 26 meets both by +3.5 and +4.4 ps on `axi_bvalid`, with
+  a delay buffer on each path and flavours chosen after each route; every
+  route moved the window by up to 20 ps (run record).
+- The worst slew pin of run 26 is 0.45 ps under the limit (`place15610/A`,
+  319.5 ps at SS), and the port skew 46.0 ps against 50.
 - The scan links from one bank straight to another have no top buffer and
   reach the next bank's `scan_in` with up to 990 ps at SS; sign-off holds
   bank pins to no limit (doc/handoff.rst, scan chains).
@@ -125,7 +127,8 @@ besides:
 - The hand-off text views in `handoff/` (pin order, budgets with their flat
   margins, feed points, latency, manifest with the checksums and sizes of
   the GDS, netlists, SPEF and views) are made by `make handoff` and
-  `make latency_table` from top route 4's fourth ECO round and bank run 6.
+  `make latency_table` from run 26 and bank run 6 (release 1.0's, from top
+  route 4's fourth ECO round, are at tag `v1.0`).
   Netlists and GDS are not committed, since the project keeps no netlist or
   GDS in the repository; their checksums and sizes are, and `make handoff`
   rebuilds them from the committed flow.
