@@ -399,7 +399,7 @@ Open items
 ----------
 
 Sign-off passes on both levels: ``l1_bank`` in bank run 6 and its release
-run, ``tillite_l1`` in the whole sign-off run of run 26, the committed
+run, ``tillite_l1`` in the whole sign-off run and the release run of run 26, the committed
 flow's single ECO round with its late slew session
 (runs/tillite_l1_single_round_2.rst). The package's views are made from
 those layouts. Release 1.0 (``doc/release.rst``) delivered the four-round

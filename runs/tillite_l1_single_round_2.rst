@@ -276,6 +276,10 @@ PASS:
      - 9.1%
      - 9.2% (4,147 cells)
 
+The release run of the same layout (``signoff run --release -j 6
+signoff/tillite_l1.toml``, 3,599 s) ends in SIGNOFF PASS with the same 30
+checks passed and the same slack figures (setup +4.4 ps, hold +3.5 ps).
+
 .. image:: pictures/tillite_l1_final_single_2.png
 
 The picture is the flow's ``final_layout.png`` cut to 32 colours with

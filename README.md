@@ -13,8 +13,9 @@ outline (bank run 6, the layout of bank run 5 with the current bench), and
 its release run (`signoff run --release`) in SIGNOFF PASS; the committed
 flow rebuilds it byte for byte (run 25). The top, built by the committed
 flow's single ECO round with its late slew session and second route, ends
-its whole sign-off run in SIGNOFF PASS with 30 checks passed (run 26,
-runs/tillite_l1_single_round_2.rst, flow of commit 0ea7c75). That run
+its whole sign-off run and its release run in SIGNOFF PASS with 30 checks
+passed (run 26, runs/tillite_l1_single_round_2.rst, flow of commit
+0ea7c75). That run
 started from the threshold-voltage stage after the first route
 (`5_4_vt.odb`), which a clean checkout gives byte for byte (run 25), and its
 edit sessions, rerun from the committed scripts, gave the same databases.
@@ -63,7 +64,7 @@ ECO round) are in `doc/release.rst`.
 | about 95,000 cells (20,000 a partition, 15,000 top) | 15,598 a partition and 29,173 top synthesized; 19,845 a partition and 45,225 top placed (124,605) | sign-off figures synth_cells, bank run 5; `scripts/vt_share`, run 26 | recorded, not padded |
 | DRC and LVS, partition | pass | bank runs 5 and 6 | met |
 | DRC and LVS, top | pass; routing check clean | run 26, sign-off | met |
-| both levels sign off flat | bank SIGNOFF PASS and release run SIGNOFF PASS; top SIGNOFF PASS (run 26, 30 checks), its release run not yet run (release 1.0's top release run passed); flat timing passes | bank run 6 and bank release run, run 26 | met |
+| both levels sign off flat | bank SIGNOFF PASS and release run SIGNOFF PASS; top SIGNOFF PASS (run 26, 30 checks) and its release run (`signoff run --release`) SIGNOFF PASS; flat timing passes | bank run 6 and bank release run, run 26 | met |
 
 ## Open items
 
