@@ -146,25 +146,50 @@ signoff_bank: $(BUILD)/final.odb $(BUILD)/final.gds
 	nice signoff run -j $(THREADS) signoff/$(BLOCK).toml --out build/signoff_bank --record
 
 # Both levels from the checkout to GDS, their whole sign-off runs, and the
-# project's own checks on the final layouts. The partition's sign-off runs
-# beside the top's flow, and the top's reports beside its sign-off; the top's
-# run comes after the partition's, because its levels check reads that
-# report. The own checks all run before the target fails, so that one miss
-# does not hide the others.
+# project's own checks on the final layouts. The partition's sign-off, its
+# reports and its scan shift run beside the top's flow; the top's sign-off
+# runs beside its reports, its scan shift and the gate-level latency run,
+# which read the final databases only. The top's run comes after the
+# partition's, because its levels check reads that report. Each own check
+# writes its exit status to build/checks/NAME.rc and its output to NAME.out,
+# and the target fails at the end if any check failed or left no status, so
+# that one miss does not hide the others.
 SIGNOFF_BANK_OUT := build/signoff_bank
 SIGNOFF_TOP_OUT  := build/signoff_top
+OWN_CHECKS := scan_shift_partition scan_shift_top latency_gates flat_timing vt_share latency_table
+
+# own_check NAME,COMMAND: the target itself always succeeds.
+define own_check
+	@mkdir -p build/checks
+	@rm -f build/checks/$(1).rc
+	@{ $(2); echo $$? > build/checks/$(1).rc; } 2>&1 | tee build/checks/$(1).out
+endef
+
+.PHONY: signoff own_scan_shift_partition own_scan_shift_top own_latency_gates
 signoff:
-	$(MAKE) gds reports
-	$(MAKE) -j 2 signoff_bank top_gds top_picture
-	$(MAKE) -j 2 top_signoff top_reports
-	@failed=0; \
-	scripts/scan_shift --top $(SIGNOFF_TOP_OUT)/layout/final.v \
-	  --bank $(SIGNOFF_BANK_OUT)/layout/final.v || failed=1; \
-	scripts/scan_shift --partition build/l1_bank/final.odb || failed=1; \
-	scripts/flat_timing --top $(SIGNOFF_TOP_OUT) --bank $(SIGNOFF_BANK_OUT) || failed=1; \
-	scripts/vt_share build/l1_bank/final.odb build/tillite_l1/final.odb || failed=1; \
-	$(MAKE) latency_table LATENCY_RTL_LOG=$(SIGNOFF_TOP_OUT)/bench/run.test=latency.log || failed=1; \
-	exit $$failed
+	@rm -f $(foreach check,$(OWN_CHECKS),build/checks/$(check).rc)
+	@echo "signoff: started $$(date -u '+%F %T')"
+	$(MAKE) gds
+	$(MAKE) -j 4 reports signoff_bank top_gds top_picture own_scan_shift_partition
+	$(MAKE) -j 4 top_signoff top_reports own_scan_shift_top own_latency_gates
+	$(call own_check,flat_timing,scripts/flat_timing --top $(SIGNOFF_TOP_OUT) --bank $(SIGNOFF_BANK_OUT))
+	$(call own_check,vt_share,scripts/vt_share build/l1_bank/final.odb build/tillite_l1/final.odb)
+	$(call own_check,latency_table,$(MAKE) latency_table LATENCY_RTL_LOG=$(SIGNOFF_TOP_OUT)/bench/run.test=latency.log)
+	@echo "signoff: ended $$(date -u '+%F %T')"
+	@failed=0; for check in $(OWN_CHECKS); do \
+	  rc=$$(cat build/checks/$$check.rc 2>/dev/null); \
+	  if [ "$$rc" = 0 ]; then echo "own check $$check: passed"; \
+	  else echo "own check $$check: FAILED (status $${rc:-missing}, build/checks/$$check.out)"; failed=1; fi; \
+	done; exit $$failed
+
+own_scan_shift_partition: build/l1_bank/final.odb
+	$(call own_check,scan_shift_partition,scripts/scan_shift --partition build/l1_bank/final.odb)
+
+own_scan_shift_top: build/tillite_l1/final.odb build/l1_bank/final.odb
+	$(call own_check,scan_shift_top,scripts/scan_shift --top build/tillite_l1/final.odb --bank build/l1_bank/final.odb)
+
+own_latency_gates: build/tillite_l1/final.odb build/l1_bank/final.odb
+	$(call own_check,latency_gates,$(MAKE) $(LATENCY_GATE_LOG))
 
 check_floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
