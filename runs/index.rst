@@ -300,6 +300,18 @@ standard-cell area without macros and taps.
      - 0; routing, DRC and LVS pass
      - 7,295
      - `single ECO round, second try <tillite_l1_single_round_2.rst>`_
+   * - 27
+     - both
+     - ``make signoff`` from a clean checkout (commit 7c9e739): both levels
+       rebuilt byte for byte, SIGNOFF PASS at both, own checks pass;
+       19,420 s
+     - +4.4
+     - 0
+     - +3.5
+     - 0
+     - 0; routing, DRC and LVS pass
+     - 7,295
+     - `make signoff, first run <clean_signoff_1.rst>`_
 
 The cell counts at each synthesis and the choice of the response queue depth
 are in `cell counts <cell_counts.rst>`_.

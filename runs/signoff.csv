@@ -25,16 +25,16 @@ tillite_l1,bench_hit_latency_bank1,6
 tillite_l1,bench_hit_latency_bank2,6
 tillite_l1,bench_hit_latency_bank3,6
 tillite_l1,bench_hit_latency_max,6
-tillite_l1,cell_area_um2,7308.05
+tillite_l1,cell_area_um2,7294.69
 tillite_l1,core_area_um2,183082
 tillite_l1,die_area_um2,184096
 tillite_l1,excepted_endpoints,8
 tillite_l1,exceptions,6
-tillite_l1,hold_slack_ns,0.002736
+tillite_l1,hold_slack_ns,0.003533
 tillite_l1,max_delays_ns,1
 tillite_l1,period_ns,1
-tillite_l1,power_mw,497.364
-tillite_l1,setup_slack_ns,0.006457
+tillite_l1,power_mw,497.29
+tillite_l1,setup_slack_ns,0.004385
 tillite_l1,synth_cells,29173
 tillite_l1,timed_endpoints,40286
-tillite_l1,wire_length_um,972881
+tillite_l1,wire_length_um,972653

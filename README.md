@@ -19,9 +19,11 @@ passed (run 26, runs/tillite_l1_single_round_2.rst, flow of commit
 started from the threshold-voltage stage after the first route
 (`5_4_vt.odb`), which a clean checkout gives byte for byte (run 25), and its
 edit sessions, rerun from the committed scripts, gave the same databases.
-`make signoff` has not been run end to end on this flow: its stages add up
-to about 6.1 hours here before the own checks, over the 5 hours asked
-(open items).
+`make signoff` from a clean checkout of commit 7c9e739 (run 27,
+runs/clean_signoff_1.rst) rebuilds both levels byte for byte (the top's
+`final.odb` is run 26's), ends both whole sign-off runs in SIGNOFF PASS and
+passes every own check, in 19,420 s (5 h 24 min) against the 5 hours asked
+(open items). The figures below hold for run 27.
 
 Release 1.0 (tag `v1.0`, release note `doc/release.rst`) is the earlier
 signed-off pair: the same partition and the top of the four-round flow (top
@@ -71,18 +73,16 @@ ECO round) are in `doc/release.rst`.
 `signoff/pending` is empty: every check of both levels' whole sign-off runs
 passes on the committed flow's layouts. What is open or listed besides:
 
-- `make signoff` from a clean checkout has not been run end to end on the
-  committed flow, and would not fit in 5 hours: the stage times of runs 25
-  and 26 add up to about 6.1 hours before the own checks (partition 51
-  minutes; top stages about 4.3 hours, of which the first route takes 98
-  minutes, the round's route 71 and the late route 35; the top's sign-off
-  run 57 minutes), and the own checks' scan shift runs in Icarus for over
-  half an hour. The round's route works the whole layout again (its first
-  pass took 17 to 36 minutes for 1,203 nets, the late route's 13 minutes for
-  16), so the first detailed route serves only to give the round its
-  extraction. Run 26 itself reached its layout from run 25's `5_4_vt.odb`,
-  and its late route was killed once by the out-of-memory killer beside a
-  sign-off run and run again alone (run record).
+- `make signoff` from a clean checkout takes 19,420 s (5 h 24 min, run 27)
+  against the 5 hours asked; three earlier flows took 6.6, 5.7 and 6.1
+  hours by their stage times. The top's three detailed routes take 10,439 s
+  of it: each routes the whole layout from its guides (the late route: 911
+  markers after its first pass for 16 changed nets), and their later passes
+  run on one or two cores, so the first route serves only the round's
+  extraction.
+- A GDS stream carries its write time, so GDS checksums (the hand-off
+  manifest) change with every stream; `strmcmp` finds run 27's GDS of both
+  levels equal to run 26's.
 - The AXI outputs that leave core_clk flops (`axi_awready`, `axi_wready`,
   `axi_bvalid`, `axi_arready`, `axi_rvalid`) have a narrow window between
   hold at FF and setup at SS, since axi_clk's latency passes the divider and
@@ -188,7 +188,12 @@ takes `l1_bank` through placement (failing on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), runs
 `signoff run --early` on both levels, the floorplan and scan target check and the
 own checks' bad inputs. `make signoff` rebuilds every level and runs the whole
-sign-off. `make handoff` builds the hand-off package from the final databases
+sign-off of both levels and the own checks: the partition's sign-off, reports
+and scan shift beside the top's flow, and the top's scan shift and gate-level
+latency run beside its sign-off run (they read only the final databases), then
+flat timing, the Vt share and the latency table. Each own check leaves its
+exit status in `build/checks/NAME.rc` and its output in `NAME.out`, and the
+target fails at its end on any check that failed or left no status. `make handoff` builds the hand-off package from the final databases
 (netlists, SPEF per corner, the partition's LEF and Liberty views, GDS, pin
 order, budget table, manifest) and `make latency_table` the hit-latency table
 from the RTL bench and a gate-level run of both levels. `make model` runs the
