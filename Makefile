@@ -150,13 +150,15 @@ signoff_bank: $(BUILD)/final.odb $(BUILD)/final.gds
 # reports and its scan shift run beside the top's flow; the top's sign-off
 # runs beside its reports, its scan shift and the gate-level latency run,
 # which read the final databases only. The top's run comes after the
-# partition's, because its levels check reads that report. Each own check
+# partition's, because its levels check reads that report. The four-state
+# reset check runs on the RTL and on both final netlists. Each own check
 # writes its exit status to build/checks/NAME.rc and its output to NAME.out,
 # and the target fails at the end if any check failed or left no status, so
 # that one miss does not hide the others.
 SIGNOFF_BANK_OUT := build/signoff_bank
 SIGNOFF_TOP_OUT  := build/signoff_top
-OWN_CHECKS := scan_shift_partition scan_shift_top latency_gates flat_timing vt_share latency_table
+OWN_CHECKS := scan_shift_partition scan_shift_top latency_gates reset_xcheck aclken_phase flat_timing vt_share \
+	latency_table
 
 # own_check NAME,COMMAND: the target itself always succeeds.
 define own_check
@@ -165,13 +167,14 @@ define own_check
 	@{ $(2); echo $$? > build/checks/$(1).rc; } 2>&1 | tee build/checks/$(1).out
 endef
 
-.PHONY: signoff own_scan_shift_partition own_scan_shift_top own_latency_gates
+.PHONY: signoff own_scan_shift_partition own_scan_shift_top own_latency_gates own_reset_xcheck
 signoff:
 	@rm -f $(foreach check,$(OWN_CHECKS),build/checks/$(check).rc)
 	@echo "signoff: started $$(date -u '+%F %T')"
 	$(MAKE) gds
 	$(MAKE) -j 4 reports signoff_bank top_gds top_picture own_scan_shift_partition
-	$(MAKE) -j 4 top_signoff top_reports own_scan_shift_top own_latency_gates
+	$(MAKE) -j 4 top_signoff top_reports own_scan_shift_top own_latency_gates own_reset_xcheck
+	$(call own_check,aclken_phase,scripts/aclken_phase)
 	$(call own_check,flat_timing,scripts/flat_timing --top $(SIGNOFF_TOP_OUT) --bank $(SIGNOFF_BANK_OUT))
 	$(call own_check,vt_share,scripts/vt_share build/l1_bank/final.odb build/tillite_l1/final.odb)
 	$(call own_check,latency_table,$(MAKE) latency_table LATENCY_RTL_LOG=$(SIGNOFF_TOP_OUT)/bench/run.test=latency.log)
@@ -190,6 +193,9 @@ own_scan_shift_top: build/tillite_l1/final.odb build/l1_bank/final.odb
 
 own_latency_gates: build/tillite_l1/final.odb build/l1_bank/final.odb
 	$(call own_check,latency_gates,$(MAKE) $(LATENCY_GATE_LOG))
+
+own_reset_xcheck: build/tillite_l1/final.odb build/l1_bank/final.odb
+	$(call own_check,reset_xcheck,scripts/reset_xcheck --netlists final)
 
 check_floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl

@@ -196,6 +196,15 @@ The delivered SDCs hold only these exceptions.
      - ``tillite_l1_func.sdc``
      - the synchronizer takes any arrival
      - as above
+   * - ``set_multicycle_path`` 2 for setup and 1 for hold, from the AXI inputs
+       to ``axi_clk`` and from ``axi_clk`` to the AXI outputs
+     - ``tillite_l1_func.sdc``
+     - the master launches and samples only at edges that end a cycle with
+       ``axi_aclken`` high, and those are exactly the ``axi_clk`` rising edges
+     - ``formal/aclken_phase.sby`` proves the second half on the RTL of the
+       reset sequencer (``scripts/aclken_phase``, run in CI with a planted
+       late flag that it must reject). The first half is the master's rule in
+       the interface note
 
 The flow itself adds multicycle paths from ``scan_en`` (ten cycles for setup,
 and five for the register block), so that the enable's tree is built and
@@ -231,7 +240,7 @@ arrival was 620.5 ps at SS, 458.2 ps at TT and 364.6 ps at FF after the
      - ``core_clk``
      - 550
    * - AXI4-Lite inputs and outputs
-     - ``axi_clk`` (2,000 ps)
+     - ``core_clk``, two cycles to and from ``axi_clk`` flops
      - 800
    * - ``axi_aclken`` out
      - ``core_clk``
@@ -248,7 +257,10 @@ arrival was 620.5 ps at SS, 458.2 ps at TT and 364.6 ps at FF after the
 
 The AXI4-Lite master runs on ``core_clk`` and changes and samples its signals
 only at the end of a cycle in which ``axi_aclken`` is high (interface note,
-clocks and resets).
+clocks and resets), so its budget counts from the ``core_clk`` mean like every
+other port's. Paths between the master and the register block's ``axi_clk``
+flops have the 2,000 ps ``axi_clk`` cycle. The ``core_clk`` flags that gate the
+ready and valid outputs have one ``core_clk`` cycle.
 
 Clock, mux and resets
 ~~~~~~~~~~~~~~~~~~~~~

@@ -2,77 +2,20 @@ Tillite-L1 integration notes
 ============================
 
 Tillite-L1 is handed to chip integration as one hard block, ``tillite_l1``,
-429.888 by 358.208 um in ASAP7. It routes signals on M1 to M7 and carries its
+470.016 by 391.680 um in ASAP7. It routes signals on M1 to M7 and carries its
 supplies on M8 and M9 over the whole die. Inside it the bank partition
-``l1_bank`` (191.472 by 140.096 um, M1 to M6) is placed four times as ``u_bank0``
-to ``u_bank3``. What the ports do is specified in the interface note, and the
-floorplan, clocking and budgets are derived in the plan.
-
-Note that the design is not yet routed or signed off. Both levels stop at
-detailed placement, and every layout figure below comes from placement.
+``l1_bank`` (191.472 by 146.560 um, M1 to M6) is placed four times as ``u_bank0``
+to ``u_bank3``. Both levels are routed and signed off. What the ports do is
+specified in the interface note, and the floorplan, clocking and budgets are
+derived in the plan.
 
 Hand-off views
 --------------
 
-The views are built by make under ``build/`` with the installed tools. The bank
-is built first, because the top reads the bank's views.
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - level
-     - file
-     - make target
-     - state
-   * - GDS
-     - ``l1_bank``
-     - ``build/l1_bank/final.gds``
-     - ``make gds``
-     - not built, the flow has not been run past placement
-   * - GDS
-     - ``tillite_l1``
-     - none yet
-     -
-     - no target yet
-   * - LEF abstract
-     - ``l1_bank``
-     - ``build/views/l1_bank.lef``
-     - ``make views``
-     - built from the bank's placement
-   * - Liberty, SS, TT and FF
-     - ``l1_bank``
-     - ``build/views/l1_bank_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - ``make views``
-     - built from the bank's placement with an ideal clock
-   * - netlist
-     - ``l1_bank``
-     - ``build/l1_bank/1_synth.v``, placed database ``build/l1_bank/3_place.odb``
-     - ``make synth``, ``make place``
-     - synthesized before the scan swap, placed with scan
-   * - netlist
-     - ``tillite_l1``
-     - ``build/tillite_l1/1_synth.v``, placed database
-       ``build/tillite_l1/3_place.odb``
-     - ``make top_synth``, ``make top_place``
-     - synthesized with the banks as black boxes
-   * - SPEF
-     - both
-     - none yet
-     -
-     - comes with routing
-   * - SDC
-     - both
-     - ``sdc/l1_bank_func.sdc``, ``sdc/l1_bank_shift.sdc``,
-       ``sdc/tillite_l1_func.sdc``, ``sdc/tillite_l1_shift.sdc``
-     -
-     - in the repository
-
-``make views`` reads the bank's furthest database (final, routed, clock tree or
-placement, in that order) and never starts the bank's own flow. Each Liberty
-corner is written by a separate OpenROAD run, from an SDC without the clock
-driver, so that no arc carries the driver's delay. The fakeram macros have only
-a typical view, and the SDC derates them by 10% both ways.
+``make handoff`` builds the views of both levels from their final databases:
+GDS, netlists, SPEF, the SDC of each mode, and the bank's LEF abstract and
+Liberty. The hand-off note lists them under Delivered files, and what is left
+open for the receiving team under Open items.
 
 In the bank's abstract every occupied layer is covered, with two exceptions. M5
 is left open at the pins, so that the top reaches the signal pins and lands its
@@ -93,16 +36,16 @@ blocks, the north edge faces the L2 and the AXI4-Lite port is on the east edge.
      - count
    * - south
      - M5
-     - request and response ports, port p in quarter p, with clock, resets and
-       scan between ports 1 and 2
+     - request and response ports, ports 0 to 3 from west to east, with clock,
+       resets and scan between ports 1 and 2
      - 1,301
    * - north
      - M5
-     - fill and miss ports, between x = 107.472 and 322.416 um
+     - fill and miss ports, between x = 104.652 and 301.836 um
      - 301
    * - east
      - M6
-     - ``axi_aclken`` and AXI4-Lite, from y = 1.552 um upward within the south strip
+     - ``axi_aclken`` and AXI4-Lite, between y = 122.128 and 227.024 um
      - 99
 
 Layers:
@@ -112,15 +55,11 @@ Layers:
   and VSS in turn 5 um apart. The drop analysis assumes the parent grid's bumps
   50 um apart on each rail, VSS half a pitch off VDD, each on a 16 um pad over an
   M9 strap.
-- Over each bank every third M6 track is free of bank shapes, 730 tracks a bank
-  at a 0.192 um period. They start at y = 54.032 um over banks 0 and 1 and at
-  202.128 um over banks 2 and 3, and span the banks' x ranges (19.488 to
-  210.960 um and 219.000 to 410.472 um).
-- The top's supply joints take 50 of the 730. Numbering the track at the bank's
-  local y = 0.016 um as 0, they are tracks 2 + 30n (VSS) and 3 + 30n (VDD) for n
-  from 0 to 24. The other 680 are open to the top's router and to the compute
-  unit's register-file write-back bus. How they are shared between the two is
-  not fixed yet.
+- Over each bank every third M6 track is free of bank shapes, 764 tracks a bank
+  at a 0.192 um period. The top's supply stripes take 51 of them and its signal
+  wires none, which leaves 713 a bank for the compute unit's register-file
+  write-back bus. The pin order in the hand-off package lists where they lie
+  and which are taken (hand-off note, Reserved M6 tracks).
 
 Clocks and resets
 -----------------
@@ -158,9 +97,14 @@ AXI4-Lite
 The AXI4-Lite master runs on ``core_clk`` and uses ``axi_aclken`` as its clock
 enable. It samples and changes its signals only at the end of a cycle in which
 ``axi_aclken`` is high, and so sees the same edges as the register block. The
-AXI signals are timed against ``axi_clk`` with 800 ps of its 2 ns period outside
-the block. ``axi_aclken`` is timed against ``core_clk`` with 800 ps outside, so
-the master's enable path may use that much of the core cycle.
+AXI signals are timed against ``core_clk``, counted from the mean clock arrival
+at the block's ``core_clk`` registers like every other port, with 800 ps
+outside. A path between the master and the register block's ``axi_clk`` flops
+has the whole 2 ns ``axi_clk`` cycle, and hold is checked at the shared edge.
+The ready and valid outputs are also gated by ``core_clk`` flags that change
+between ``axi_clk`` edges, and those paths have one ``core_clk`` cycle.
+``axi_aclken`` is timed against ``core_clk`` with 800 ps outside, so the
+master's enable path may use that much of the core cycle.
 
 After ``rst_core_n`` rises, ``axi_aclken`` is first high in the cycle that ends on
 the fourth ``core_clk`` edge, and the register block opens on the eleventh edge
@@ -215,7 +159,7 @@ block, counted from the mean clock arrival at the block's registers.
      - ``core_clk``
      - 550 ps
    * - ``axi_*`` except ``axi_aclken``
-     - ``axi_clk``
+     - ``core_clk``, two cycles to and from ``axi_clk`` flops
      - 800 ps
    * - ``axi_aclken``
      - ``core_clk``
@@ -228,61 +172,3 @@ block, counted from the mean clock arrival at the block's registers.
      - 2,000 ps
 
 Every hold check starts from a zero outside delay.
-
-Status
-------
-
-Measured so far:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - run
-     - result
-   * - hit latency, every bank from every port
-     - latency run of the testbench on RTL
-     - 6 cycles
-   * - setup WNS and TNS at SS, ``l1_bank``
-     - first placement of ``l1_bank``
-     - -19.1 ps, -193.4 ps
-   * - utilization, ``l1_bank``
-     - first placement of ``l1_bank``
-     - 54.8%
-   * - SLVT share, ``l1_bank``
-     - first placement of ``l1_bank``
-     - 6.6%
-   * - setup WNS and TNS at SS, ``tillite_l1``
-     - first top placement
-     - -80.7 ps, -359.6 ps
-   * - SLVT share, ``tillite_l1``
-     - first top placement
-     - 2.6%
-
-Not yet done or not yet met:
-
-- No clock tree, routing, GDS or SPEF exists at either level. Timing uses
-  placement parasitics and ideal clocks, and the bank views carry no clock tree.
-- Only the early sign-off checks have been run. They pass at both levels on the
-  placed databases (locked files, taps, SDC, constrained endpoints and
-  exceptions). The full sign-off has not been run at either level.
-- The top's worst paths run from the sampler input to its increment register
-  (-80.7 ps), from one landing buffer into another's entries (-28.5 ps), to
-  ``axi_aclken`` (-27.4 ps), to ``axi_awready`` (-16.3 ps) and from the port skids
-  to the bank request pins (-5.3 ps). The last of these spends about 0.87 ns of
-  the cycle outside the bank, against its 0.60 ns share.
-- The bank's worst paths run from the tag macros to the response registers
-  (-19.1 ps) and from ``lookup_set`` to the data macros' write enables (-17.9 ps).
-  ``bmiss_ready`` (-3.1 ps) and ``bfill_valid`` (-1.7 ps) miss their inside share
-  by a few ps.
-- The landing buffers have no placement region, and the first top placement did
-  not put them under their banks.
-- The top's scan stitch connects only the top's own flops, and the chains do not
-  yet pass through the bank segments.
-- The top's placement report writes the drop analysis feed points, but it stopped
-  before them in the first top placement, and the top's sign-off configuration
-  does not read them yet. The analysis would then feed every M9 strap along its
-  whole length.
-- No static IR drop figure exists yet at either level.
-- The response queue depth is not chosen, and the bank outline is recomputed
-  when it is.

@@ -50,8 +50,10 @@ Reset rules
 Both reset pins are synchronized to ``core_clk`` by two-flop synchronizers. A
 core reset takes effect three or four cycles after its pin falls and ends three
 or four cycles after its pin rises, because it is registered once more near each
-unit. A register block reset alone takes effect two or three cycles after its pin
-falls and ends two or three cycles after its pin rises.
+unit. A register block reset alone holds the AXI ready and valid outputs low from
+three cycles after its pin falls, and ends three or four cycles after its pin
+rises, at the first edge that does not end an ``axi_clk`` cycle. Each is one cycle
+later when the synchronizer takes the pin edge late.
 
 - ``rst_core_n`` resets the whole design, the register block included. It must be
   held low for at least 16 ``core_clk`` cycles. While it acts, every ready and
@@ -82,6 +84,8 @@ There are four request ports, ``req0_`` to ``req3_``, one from each processing
 block. A request is transferred in a cycle in which ``reqP_valid`` and
 ``reqP_ready`` are both high. ``reqP_ready`` comes from a flop. The port holds a
 2-entry buffer, so a port that is never refused can present a request every cycle.
+A port passes its requests to the banks in the order of transfer, and a request
+waits behind the port's earlier request to a busy bank.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +117,8 @@ Response ports
 
 Each request gets exactly one response, on the response port of the same number.
 A response is transferred in a cycle in which ``rspP_valid`` and ``rspP_ready``
-are both high. ``rspP_ready`` reaches only flops.
+are both high. ``rspP_ready`` reaches only flops. Once ``rspP_valid`` is high, it
+and the payload stay unchanged until the transfer or a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -143,10 +148,11 @@ pass an earlier miss. The ID pairs them.
 Load-hit latency
 ~~~~~~~~~~~~~~~~
 
-A load that hits, with no other traffic in its bank or on its response port, has
-its response valid exactly 6 cycles after the cycle in which its request was
-transferred, to every bank from every port. With no bank conflicts the four ports
-together sustain four hits per cycle (128 B per cycle).
+A load that hits, with no other traffic in its bank or on its response port and
+no earlier request waiting in its request port, has its response valid exactly 6
+cycles after the cycle in which its request was transferred, to every bank from
+every port. With no bank conflicts the four ports together sustain four hits per
+cycle (128 B per cycle).
 
 L2 miss and fill ports
 ----------------------
@@ -181,6 +187,9 @@ L2 miss and fill ports
    * - ``fill_ready``
      - out
      - beat taken when high with ``fill_valid``; from a flop
+
+Once ``miss_valid`` is high, it and ``miss_line`` and ``miss_id`` stay unchanged
+until the miss is taken or a core reset.
 
 Rules for the L2:
 
@@ -264,6 +273,9 @@ Requests on one address or resource
    * - same line from several ports in one cycle
      - the bank's arbiter takes them one a cycle, round robin over the ports; each
        is served in that order and gets its own response
+   * - same bank from several ports in different cycles
+     - the order between ports is free, and each port's own requests are
+       served in their order of transfer
    * - same set back to back
      - each access sees the protection values written by the one before
    * - hit under miss
@@ -274,6 +286,9 @@ Requests on one address or resource
        or misses again if the fill bypassed
    * - invalidate against a miss in flight for its line
      - replayed until the MSHR retires, then it invalidates the filled line
+   * - fill beat and a request to its set
+     - they take effect in the order in which the bank serves them, which is
+       free. A beat is served ahead of the requests waiting in the bank
    * - invalidate against a fill in progress to its set (another line)
      - served in order with the fill beats; it cannot hit the way being filled,
        whose tag is invalid from the first beat until the last
@@ -285,11 +300,12 @@ Requests on one address or resource
    * - reserved opcode
      - status 3, data 0, no effect on the bank
    * - tag parity error
-     - the way is treated as invalid (a miss unless another way hits), its
-       protection value is set to 0 by the request that finds it, and
-       ``PARITY_ERRORS`` counts one for each completed request (load,
-       load-no-allocate or invalidate) that finds one; a load refetches the line
-       into the lowest way at 0
+     - every completed load, load-no-allocate or invalidate of the set finds
+       it, whatever its line, until the way's tag is written again. The way is
+       treated as invalid (a miss unless another way hits), its protection
+       value is set to 0 by each request that finds it, and ``PARITY_ERRORS``
+       counts one for each such request. A load refetches the line into the
+       lowest way at 0
    * - all four MSHRs in use
      - the miss is replayed until an MSHR retires
    * - response port held not ready
@@ -300,8 +316,9 @@ Requests on one address or resource
    * - AXI access while the register block is in reset
      - not accepted and not answered
    * - two AXI accesses to one register (write and read)
-     - one write and one read may be in flight; a read in the same ``axi_clk``
-       cycle as a write to the same register returns the old value
+     - one write and one read may be in flight. A read taken at the edge at
+       which the write lands returns the old value, and one taken later the new
+       value
 
 Sampler and distance search
 ---------------------------
@@ -317,9 +334,10 @@ word per sampled set, holding seven entries and the set's access counter:
 A sampler takes one sampled access every two cycles, reading the word in one cycle
 and writing it back in the next. A sampled access that arrives while its sampler
 is busy, or in the same cycle as another one that is taken, is dropped. The lower
-bank of the pair wins a tie when both arrive at an idle sampler. A dropped access
-adds one to its set's drop count (3 bits, saturating at 7) and to the sampler's
-dropped-sample counter.
+bank of the pair wins a tie when both arrive at an idle sampler. A sampled access
+reaches its sampler a fixed number of cycles after its lookup, the same for both
+banks of a pair. A dropped access adds one to its set's drop count (3 bits,
+saturating at 7) and to the sampler's dropped-sample counter.
 
 The entries are kept in recency order, entry 0 the most recent. An accepted access
 updates the word:
@@ -349,11 +367,11 @@ distance p from 1 to 15 is scored by
     E(p) = H(p) / C(p)
 
 The chosen distance is the p with the largest E(p), the smallest p on a tie. E is
-compared by cross products, so the result is exact. When every H(p) is 0 the
-distance does not change. The search takes at most 2,000 cycles, and the chosen
+compared by cross products, so the result is exact. A search in which every H(p)
+is 0 broadcasts nothing. The search takes at most 2,000 cycles, and the chosen
 distance is broadcast to the four banks when it ends, if ``CTRL.search_en`` is 1.
 
-After ``rst_core_n`` the distance is 4.
+After ``rst_core_n`` the distance in use is 4.
 
 Registers
 ---------
@@ -362,6 +380,9 @@ The register block is an AXI4-Lite slave with 8-bit byte addresses and 32-bit
 data, without PROT. Every address not listed reads 0 and ignores writes. Every
 response is OKAY. Write strobes are ignored (whole-word writes). AW and W can
 arrive in either order or together. One write and one read are accepted at a time.
+A write lands at the ``axi_clk`` edge that takes the later of its AW and W. The
+banks take up a distance changed by a ``CTRL`` or ``PD_OVERRIDE`` write two
+``core_clk`` cycles after that edge, and an ``INJECT`` mask three cycles after it.
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +396,7 @@ arrive in either order or together. One write and one read are accepted at a tim
      - ``CTRL``
      - RW
      - 0x1
-     - [0] ``search_en``: broadcast each search result; [1] ``pd_override_en``: use ``PD_OVERRIDE`` in place of the searched distance
+     - [0] ``search_en``: broadcast each search result (the search runs and sets ``STATUS[11:8]`` either way); [1] ``pd_override_en``: use ``PD_OVERRIDE`` in place of the last broadcast distance
    * - 0x04
      - ``PD_OVERRIDE``
      - RW
@@ -385,7 +406,7 @@ arrive in either order or together. One write and one read are accepted at a tim
      - ``STATUS``
      - RO
      - 
-     - [0] ``init_done``, [1] ``search_busy``, [7:4] distance in use by the banks, [11:8] last searched distance
+     - [0] ``init_done``, [1] ``search_busy``, [7:4] distance in use by the banks, [11:8] last searched distance, 4 after ``rst_core_n`` and unchanged by a search in which every H(p) is 0
    * - 0x0C
      - ``INJECT``
      - WO
@@ -422,7 +443,7 @@ arrive in either order or together. One write and one read are accepted at a tim
      - 0
      - bin i of the last window's snapshot (reuses at distance i + 1), 17 bits
 
-``rst_core_n`` resets every register. ``rst_axi_n`` resets ``CTRL`` and
-``PD_OVERRIDE`` only. The read-only counters are kept in ``core_clk`` logic, since
-their events last one core cycle, and count up to 2 drops per sampler and 4 parity
-errors per cycle.
+Bits outside the fields read 0, and ``INJECT`` reads 0. ``rst_core_n`` resets
+every register. ``rst_axi_n`` resets ``CTRL`` and ``PD_OVERRIDE`` only. The
+read-only counters are kept in ``core_clk`` logic, since their events last one
+core cycle, and count up to 2 drops per sampler and 4 parity errors per cycle.

@@ -1023,9 +1023,10 @@ what the period leaves after the outside delay and the setup uncertainty.
      - 550 ps
      - 420 ps
    * - ``axi_*`` except ``axi_aclken``
-     - ``axi_clk``
+     - ``core_clk``, two cycles to and from ``axi_clk`` flops
      - 800 ps
-     - 1,170 ps
+     - 1,170 ps, and 170 ps from the ``core_clk`` flags that gate the ready
+       and valid outputs
    * - ``axi_aclken``
      - ``core_clk``
      - 800 ps

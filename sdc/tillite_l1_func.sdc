@@ -38,7 +38,6 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
-set axi_outside [at_mean_arrival axi_clk]
 
 # REQUEST PORTS
 set request_inputs [get_ports {req*_valid req*_addr[*] req*_id[*] req*_op[*]}]
@@ -63,12 +62,25 @@ set_output_delay {*}$core_outside -max 550 $l2_outputs
 set_output_delay {*}$core_outside -min 0 $l2_outputs
 
 # AXI4-LITE PORTS
+# The master runs on core_clk, so the ports count from the core_clk mean.
 set axi_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
 set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
-set_input_delay {*}$axi_outside -max 800 $axi_inputs
-set_input_delay {*}$axi_outside -min 0 $axi_inputs
-set_output_delay {*}$axi_outside -max 800 $axi_outputs
-set_output_delay {*}$axi_outside -min 0 $axi_outputs
+set_input_delay {*}$core_outside -max 800 $axi_inputs
+set_input_delay {*}$core_outside -min 0 $axi_inputs
+set_output_delay {*}$core_outside -max 800 $axi_outputs
+set_output_delay {*}$core_outside -min 0 $axi_outputs
+
+# The master changes and samples its signals only at edges that end a cycle
+# with axi_aclken high, and those are exactly the axi_clk rising edges
+# (formal/aclken_phase.sby proves it of the divider). Between the master and
+# the register block's axi_clk flops, setup therefore gets the whole axi_clk
+# cycle, and hold stays at the shared edge. The open flags on core_clk that
+# gate the ready and valid outputs rise between axi_clk edges, so their paths
+# keep the single core_clk cycle.
+set_multicycle_path -setup -start 2 -from $axi_inputs -to [get_clocks axi_clk]
+set_multicycle_path -hold -start 1 -from $axi_inputs -to [get_clocks axi_clk]
+set_multicycle_path -setup -end 2 -from [get_clocks axi_clk] -to $axi_outputs
+set_multicycle_path -hold -end 1 -from [get_clocks axi_clk] -to $axi_outputs
 
 # The master samples the phase flag on every core_clk edge, and the flag leaves a
 # core_clk flop, so it is timed against core_clk with the AXI budget.

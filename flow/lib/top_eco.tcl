@@ -789,7 +789,7 @@ if {$part eq "design"} {
 
 # HOLD
 # Output ports are left out of the resizer's repair: the AXI outputs leave
-# early-clocked core_clk flops, with about 10 ps between hold at FF and
+# early-clocked core_clk flops, with a narrow window between hold at FF and
 # setup at SS, and a hold buffer there broke setup by 50 ps. The resizer
 # keeps its own estimate of each net that it tries, so the extracted figures
 # are read again and each endpoint still under the margin gets a delay cell
@@ -808,24 +808,24 @@ if {$part eq "hold"} {
 
   # OUTPUT HOLD
   # The AXI outputs that leave core_clk flops (the gates of the register
-  # block's ready and valid outputs) are timed against axi_clk, whose
-  # latency comes through the divider and the clock mux. On the rebuild's
-  # routed layout the reference register was reached 70 ps after the port
-  # flops at FF and 11 ps after them at SS, so that axi_bvalid read -9.3 ps
-  # of hold at FF and +17.1 ps of setup at SS. A slower flavour of a gate on
-  # such a path buys 1 ps of hold for 3 to 5 ps of setup, and no choice of
-  # flavours met both (the hold part's swaps to RVT had cost axi_bvalid
-  # 16 ps of setup for 3 ps of hold). A buffer costs less: BUFx4 in SLVT
-  # takes 14 ps at FF and 24 ps at SS. Each output under the target here
-  # gets buffers of the slowest flavour in front of its output buffer until
-  # the target is met; the routed layout's clock wires then move the window
-  # by up to 20 ps (the launch branch's second buffer took 63.4 ps at FF
-  # before the round's route and 42.5 ps after it), and the threshold-voltage
-  # stage after the route picks the flavours of the path's cells on the
-  # measured slack at both corners.
+  # block's ready and valid outputs) leave flops that the tree clocks ahead
+  # of the mean, so hold at FF and setup at SS leave them a narrow window. A
+  # slower flavour of a gate on such a path buys 1 ps of hold for 3 to 5 ps
+  # of setup, and a buffer costs less: BUFx4 in SLVT takes 14 ps at FF and
+  # 24 ps at SS. Each output under the target here gets buffers of the
+  # slowest flavour in front of its output buffer until the target is met.
+  # The routed layout's clock wires then move the window by up to 20 ps, and
+  # the threshold-voltage stage after the route picks the flavours of the
+  # path's cells on the measured slack at both corners.
   # The shift mode's outputs carry no AXI timing, so this is done in the
   # functional session only.
+  # The unset also takes the functional SDC's hold multicycle from axi_clk
+  # to the AXI outputs, because OpenSTA matches an exception by its -to
+  # alone, so that line is set again here.
   unset_path_exceptions -hold -to [all_outputs]
+  if {[info exists ::axi_outputs]} {
+    set_multicycle_path -hold -end 1 -from [get_clocks axi_clk] -to $::axi_outputs
+  }
   set output_target [expr {[string match *_func.sdc $::env(ECO_SDC)] ? 10.0 : -1.0e6}]
   set output_delay_cell BUFx4_ASAP7_75t_R
   set output_delay_cells 0

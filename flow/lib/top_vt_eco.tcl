@@ -83,20 +83,20 @@ proc worst_slack {min_max} {
 }
 
 # AXI OUTPUTS FROM CORE_CLK FLOPS
-# The gates of the register block's ready and valid outputs leave core_clk
-# flops and are timed against axi_clk, whose latency comes through the
-# divider and the clock mux: hold at FF and setup at SS leave such an output
-# a window of some 20 ps, which the routed clock wires move (see the ECO
-# round's hold part, which gives these paths delay buffers). Here the
-# flavours of each such path's cells are chosen on the routed layout's
-# slack at both corners, one corner a session: the slow session writes the
-# setup slack of each output and the change that each other flavour of each
-# cell on its path makes to it, the fast session adds the change to hold,
-# and takes the choice whose smaller slack is largest, the changes summed.
+# The gates of the register block's ready and valid outputs, and the
+# axi_aclken flop, leave core_clk flops that the tree clocks ahead of the
+# mean, and have a single core_clk cycle less the 800 ps outside. Hold at FF
+# and setup at SS leave such an output a narrow window, which the routed
+# clock wires move. Here the flavours of each such path's cells are chosen on
+# the routed layout's slack at both corners, one corner a session: the slow
+# session writes the setup slack of each output and the change that each
+# other flavour of each cell on its path makes to it, the fast session adds
+# the change to hold, and takes the choice whose smaller slack is largest,
+# the changes summed.
 proc core_clock_axi_outputs {} {
   set ports {}
   foreach path [find_timing_paths -path_delay max -from [get_clocks core_clk] \
-      -to [get_clocks axi_clk] -group_path_count 10000 -endpoint_path_count 1] {
+      -to [get_ports -filter "direction == output" axi_*] -group_path_count 10000 -endpoint_path_count 1] {
     set endpoint [get_property $path endpoint]
     if {[get_property $endpoint is_port]} {
       lappend ports [get_full_name $endpoint]
