@@ -312,6 +312,19 @@ standard-cell area without macros and taps.
      - 0; routing, DRC and LVS pass
      - 7,295
      - `make signoff, first run <clean_signoff_1.rst>`_
+   * - 28
+     - both
+     - ``make signoff`` on commit a8a4605 (AXI from the ``core_clk`` mean):
+       partition rebuilt byte for byte, SIGNOFF PASS; top in its first
+       detailed route at this record
+     - -17.4 (AXI output, after the tree, placement estimates)
+     - not run
+     - +49.1 (AXI, after the tree)
+     - not run
+     - not run
+     - not run
+     - `make signoff, second run <clean_signoff_2.rst>`_ and
+       `AXI budgets from core_clk <axi_reference.rst>`_
 
 The cell counts at each synthesis and the choice of the response queue depth
 are in `cell counts <cell_counts.rst>`_.

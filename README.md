@@ -25,6 +25,19 @@ runs/clean_signoff_1.rst) rebuilds both levels byte for byte (the top's
 passes every own check, in 19,420 s (5 h 24 min) against the 5 hours asked
 (open items). The figures below hold for run 27.
 
+Commit a8a4605 changed the top's constraints (runs/axi_reference.rst): the
+AXI4-Lite ports now count from the `core_clk` mean, the clock of the master,
+with a two-cycle relation to the register block's `axi_clk` flops that
+`formal/aclken_phase.sby` proves, where they counted from the `axi_clk` mean
+before. The top is therefore not signed off under the current constraints.
+`make signoff` on a clean clone of that commit (run 28,
+runs/clean_signoff_2.rst) rebuilt the partition byte for byte (`final.odb` of
+bank run 5) with SIGNOFF PASS and 28 checks, and the top had reached its
+first detailed route when these figures were written. This machine runs the
+flow about 2 to 3 times slower than the one of run 27 (the partition's
+`make gds` took 7,361 s against 2,748 s), so the run will not end within
+one working session.
+
 Release 1.0 (tag `v1.0`, release note `doc/release.rst`) is the earlier
 signed-off pair: the same partition and the top of the four-round flow (top
 route 4 after its fourth ECO round, run 21), with release runs in SIGNOFF
@@ -51,13 +64,13 @@ ECO round) are in `doc/release.rst`.
 | four hits per cycle, 128 B per cycle | 128 B per cycle | bench `test=workload` under signoff, run 26 | met |
 | 1.0 GHz at SS with 5% OCV, setup, partition | +18.4 ps | bank runs 5 and 6 | met |
 | hold at FF, partition | +7.7 ps | bank runs 5 and 6 | met |
-| 1.0 GHz at SS, top | +4.4 ps (output setup on `axi_bvalid`; +19.2 ps on internal paths); passes in both modes at every corner | run 26, sign-off | met |
-| hold at FF, top | +3.5 ps (output hold on `axi_bvalid`), +6.7 ps on internal paths and in the shift mode; passes at every corner (run 25: -9.3 ps) | run 26, sign-off | met |
+| 1.0 GHz at SS, top | +4.4 ps (output setup on `axi_bvalid`, AXI counted from the `axi_clk` mean; +19.2 ps on internal paths); passes in both modes at every corner. Under the current constraints (AXI from the `core_clk` mean): not yet measured on a routed layout | run 26, sign-off; run 28 in progress | met under commit 7c9e739's constraints; open under the current ones |
+| hold at FF, top | +3.5 ps (output hold on `axi_bvalid`, from the `axi_clk` mean), +6.7 ps on internal paths and in the shift mode; passes at every corner (run 25: -9.3 ps). Under the current constraints: not yet measured on a routed layout | run 26, sign-off; run 28 in progress | met under commit 7c9e739's constraints; open under the current ones |
 | port skew and clock slew, top | 46.0 ps at SS against 50 (0 of 3,136 port registers over); clock pin slew 53.4 ps at TT against 60 (run 25: 86.6 ps) | run 26, sign-off | met |
 | slew and capacitance, top | 0 pins over 320 ps at every corner, worst `place15610/A` at 319.5 ps at SS (run 25: 13 pins) | run 26, sign-off | met |
 | flat timing across both levels | setup +4 ps at SS, hold +4 ps at FF and +23 ps at SS; every loaded driver annotated | `scripts/flat_timing`, run 26 with bank run 6 | met |
 | scan shift through every chain on the final netlists | top: 8 chains of 2,911 to 2,916 flops, clean; partition: 8 chains, clean | `scripts/scan_shift`, run 26 with bank run 6, bank run 5 | met |
-| no control output unknown after reset (four-state) | 0 unknown in each of three reset sequences, RTL and both synthesized netlists | `scripts/reset_xcheck` | met |
+| no control output unknown after reset (four-state) | 0 unknown in each of three reset sequences, on the RTL and both synthesized netlists of commit a8a4605; the final netlists are checked by `make signoff` and not yet run | `scripts/reset_xcheck`, runs/axi_reference.rst | met on RTL and synthesized netlists; final netlists open |
 | partition utilization 53% | 53.0% routed, spare cells counted | bank run 5 | met |
 | plain channels at most 12 um | 11.544 um and 11.520 um | top floorplan, top route 4 (the floorplan of run 26) | met |
 | SLVT at most 35% of cells at each level | 4.4% bank, 9.2% top (4,147 of 45,225 cells) on the final netlists | `scripts/vt_share`, bank run 5, run 26 | met |
@@ -66,12 +79,14 @@ ECO round) are in `doc/release.rst`.
 | about 95,000 cells (20,000 a partition, 15,000 top) | 15,598 a partition and 29,173 top synthesized; 19,845 a partition and 45,225 top placed (124,605) | sign-off figures synth_cells, bank run 5; `scripts/vt_share`, run 26 | recorded, not padded |
 | DRC and LVS, partition | pass | bank runs 5 and 6 | met |
 | DRC and LVS, top | pass; routing check clean | run 26, sign-off | met |
-| both levels sign off flat | bank SIGNOFF PASS and release run SIGNOFF PASS; top SIGNOFF PASS (run 26, 30 checks) and its release run (`signoff run --release`) SIGNOFF PASS; flat timing passes | bank run 6 and bank release run, run 26 | met |
+| both levels sign off flat | bank SIGNOFF PASS and release run SIGNOFF PASS; top SIGNOFF PASS (run 26, 30 checks) and its release run (`signoff run --release`) SIGNOFF PASS; flat timing passes | bank run 6 and bank release run, run 26; run 28 (partition SIGNOFF PASS, 28 checks) | met under commit 7c9e739's constraints; the top is open under the current ones |
 
 ## Open items
 
 `signoff/pending` is empty: every check of both levels' whole sign-off runs
-passes on the committed flow's layouts. What is open or listed besides:
+passed on run 27's layouts, made under commit 7c9e739's constraints, and no
+sign-off run has yet judged a top under the current ones. What is open or
+listed besides:
 
 - `make signoff` from a clean checkout takes 19,420 s (5 h 24 min, run 27)
   against the 5 hours asked; three earlier flows took 6.6, 5.7 and 6.1
@@ -83,12 +98,26 @@ passes on the committed flow's layouts. What is open or listed besides:
 - A GDS stream carries its write time, so GDS checksums (the hand-off
   manifest) change with every stream; `strmcmp` finds run 27's GDS of both
   levels equal to run 26's.
-- The AXI outputs that leave core_clk flops (`axi_awready`, `axi_wready`,
-  `axi_bvalid`, `axi_arready`, `axi_rvalid`) have a narrow window between
-  hold at FF and setup at SS, since axi_clk's latency passes the divider and
-  the clock mux: run 26 meets both by +3.5 and +4.4 ps on `axi_bvalid`, with
-  a delay buffer on each path and flavours chosen after each route; every
-  route moved the window by up to 20 ps (run record).
+- The AXI margins against the `core_clk` mean, the port skew of the
+  `axi_clk` registers against it, and the four-state check on the final
+  netlists wait for run 28's top. After run 28's clock tree, on placement
+  estimates, the AXI outputs that leave the `core_clk` flags miss setup at
+  SS by 17.4 ps (`axi_arready`), while their hold at FF has 69 ps, and the
+  `axi_clk` registers arrive 45.0 ps (SS) and 26.6 ps (FF) after the
+  `core_clk` mean. The flow's own mean of the `core_clk` flops, to which the
+  tree aligns the port flags and the register block, is 29.6 ps later than
+  sign-off's mean on the same database, for a cause not yet found. The
+  threshold-voltage stages after each route swap failing setup paths to SLVT
+  and may recover the 17.4 ps; if sign-off's port skew judges the `axi_clk`
+  registers against the `core_clk` mean, the 45 ps leaves little of its
+  50 ps (runs/clean_signoff_2.rst).
+- `handoff/manifest.txt` lists the package of run 27. The interface,
+  integration and hand-off notes and the functional SDC have changed since,
+  and `make handoff` rewrites the manifest from run 28's databases once its
+  top exists.
+- `make signoff` on this machine: the partition took 7,361 s and the top's
+  global route 2,248 s (run 27: 2,748 s and 1,092 s), so a whole run is
+  expected to take well over 10 hours here.
 - The worst slew pin of run 26 is 0.45 ps under the limit (`place15610/A`,
   319.5 ps at SS), and the port skew 46.0 ps against 50.
 - The scan links from one bank straight to another have no top buffer and
@@ -172,9 +201,10 @@ its routed cell area at 53%, and the top die is 470.016 x 391.680 um.
 | `sdc/` | constraints by level and mode, and the partition's port budget (`sdc/l1_bank_budget.tcl`) |
 | `flow/` | the Tcl flow library (`flow/lib/`) and per-block setup, floorplan, power grid, clock and ECO files |
 | `signoff/` | sign-off configurations, the locked limits and `signoff/pending` |
-| `scripts/` | the project's own checks (reset four-state run, Vt share, latency figures, scan shift, flat timing, floorplan), a placement density report, and the hand-off generators (`scripts/handoff/`: pin order, budget table, netlists, SPEF, manifest, gate-level latency run and table) |
+| `scripts/` | the project's own checks (reset four-state run, `axi_aclken` phase proof, Vt share, latency figures, scan shift, flat timing, floorplan), a placement density report, an AXI margin and clock mean report for any top stage (`axi_margins.tcl`), and the hand-off generators (`scripts/handoff/`: pin order, budget table, netlists, SPEF, manifest, gate-level latency run and table) |
 | `doc/` | specification (`plan.rst`, `interface.rst`), review table, models note, integration and hand-off notes, release note (`release.rst`) |
 | `runs/` | run table, run records and layout pictures |
+| `formal/` | the proof that `axi_aclken` is high exactly in the cycles that end on an `axi_clk` rising edge |
 | `tests/cases/` | bad inputs that each own check must reject |
 
 ## Building and testing
@@ -186,12 +216,14 @@ The test command, which CI runs from a clean checkout:
 It checks the lock, runs the bench, design rules and mutants of both levels,
 takes `l1_bank` through placement (failing on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), runs
-`signoff run --early` on both levels, the floorplan and scan target check and the
-own checks' bad inputs. `make signoff` rebuilds every level and runs the whole
+`signoff run --early` on both levels, the floorplan and scan target check, the
+own checks' bad inputs, the four-state reset check on the RTL and both
+synthesized netlists, and the `axi_aclken` phase proof. `make signoff` rebuilds every level and runs the whole
 sign-off of both levels and the own checks: the partition's sign-off, reports
 and scan shift beside the top's flow, and the top's scan shift and gate-level
-latency run beside its sign-off run (they read only the final databases), then
-flat timing, the Vt share and the latency table. Each own check leaves its
+latency run and the four-state reset check on the RTL and both final netlists
+beside its sign-off run (they read only the final databases), then the
+`axi_aclken` phase proof, flat timing, the Vt share and the latency table. Each own check leaves its
 exit status in `build/checks/NAME.rc` and its output in `NAME.out`, and the
 target fails at its end on any check that failed or left no status. `make handoff` builds the hand-off package from the final databases
 (netlists, SPEF per corner, the partition's LEF and Liberty views, GDS, pin
@@ -200,6 +232,7 @@ from the RTL bench and a gate-level run of both levels. `make model` runs the
 protocol models (outside CI).
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS is
-signed off), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout,
+signed off), OpenROAD, Yosys with read_slang, SymbiYosys with Yices, Verilator,
+Icarus Verilog, KLayout,
 and rumur (Debian package) for the models. The ASAP7 platform is read from
 `$FLOW_HOME/platforms/asap7`.
