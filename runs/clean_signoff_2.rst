@@ -94,7 +94,19 @@ mean of every ``core_clk`` register on the same database (542.3 ps after the
 tree stage alone), so the port flops, which the tree puts 20 ps ahead of the
 flow's mean, stand 6 ps after sign-off's, and the register block's flops,
 which it puts 10 ps after the flow's mean, stand 45 ps after sign-off's. The
-cause of that difference is not found yet. The threshold-voltage stages after
+cause of that difference is not found yet. It is not the set of registers:
+sign-off's mean on that database covers 8,502 ``core_clk`` registers, every
+one an SDFH flop as in the flow's list, and only the divider flop (350 ps) lies
+outside 450 to 625 ps. Their arrivals at SS in 25 ps bins:
+
+::
+
+    350: 1   450: 50   475: 1,080   500: 1,954   525: 1,457   550: 3,286   575: 673   600: 1
+
+The next place to look is how the tree session's ``clock_arrival`` (the
+first rise line of ``report_arrival``, midway between its two figures)
+differs from sign-off's midway between the earliest early and the latest
+late arrival. The threshold-voltage stages after
 each route swap failing setup paths to SLVT, which measured +10 to +17 ps a
 cell on these paths in run 25, so the outputs may still meet after routing.
 
