@@ -870,3 +870,36 @@ source flow/lib/scan.tcl
 source flow/lib/top_scan.tcl
 source flow/lib/top_restitch.tcl
 restitch_top_chains_by_leaf [lmap index {0 1 2 3} {bank_of $index}]
+
+# TREE HELD
+# The setup repair that follows in this session may give any cell its SLVT
+# flavour, and it took the tree's buffers too: without this mark it gave
+# fifteen of them, the south strip's root delay chain and the first levels of
+# its tree among them, their SLVT flavour, and the core_clk mean fell 29.6 ps
+# at SS after every target above was set. The port flops then came after the
+# mean instead of ahead of it and the register block 45 ps after it (run 28).
+# Every buffer that drives the tree is therefore dont_touch from here until
+# the routed layout's port skew edits, which lift the mark (port_skew.tcl).
+# No repair buffers a clock net, so no repair needs to move such a
+# buffer's pins.
+proc tree_buffers {} {
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+      lappend buffers $inst
+    }
+  }
+  return $buffers
+}
+set held 0
+foreach inst [tree_buffers] {
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "clock: $held tree buffers held dont_touch through the repairs"

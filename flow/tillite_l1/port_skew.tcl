@@ -12,6 +12,22 @@ set skew_aim_ps 25.0
 set skew_clock_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
 set skew_axi_root [[[[ord::get_db_block] findInst u_clock_mux.u_mux] findITerm Y] getNet]
 
+# The tree's buffers are dont_touch from the clock tree session on, so that
+# no repair changes their flavour or size (clock.tcl). The edits here move,
+# add and remove tree buffers on the routed arrivals, so the mark is lifted
+# from every buffer that drives a clock net. The divider's inverter and the
+# clock mux, no buffers, keep theirs.
+set lifted 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set output [$inst findITerm Y]
+  if {[string match BUF* [[$inst getMaster] getName]] && [$inst isDoNotTouch] && $output ne "NULL"
+      && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+    $inst setDoNotTouch 0
+    incr lifted
+  }
+}
+puts "skew: dont_touch lifted from $lifted tree buffers"
+
 proc skew_arrival {iterm} {
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   sta::redirect_string_begin
