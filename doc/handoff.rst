@@ -410,19 +410,21 @@ bank run 4 and top route 2 were built before the spare cells and hold none.
 Open items
 ----------
 
-Sign-off passes on both levels: ``l1_bank`` in bank run 6 and its release
-run, ``tillite_l1`` in the whole sign-off run and the release run of run 26, the committed
-flow's single ECO round with its late slew session
-(runs/tillite_l1_single_round_2.rst). The package's views are made from
-those layouts. Release 1.0 (``doc/release.rst``) delivered the four-round
-top of top route 4, whose release run also passed. ``signoff/pending`` is
+The sign-off state of each level is given in the README's targets table.
+The package listed in ``handoff/manifest.txt`` was made from the layouts of
+run 27: ``l1_bank`` of bank run 5, signed off in bank run 6 and its release
+run, and ``tillite_l1`` of run 26, signed off under the constraints that
+counted the AXI4-Lite ports from the ``axi_clk`` mean
+(runs/tillite_l1_single_round_2.rst). Release 1.0 (``doc/release.rst``)
+delivered the four-round top of top route 4, whose release run also passed. ``signoff/pending`` is
 empty. Open or listed for the receiving team:
 
 - The bank-to-bank scan links above: up to 990 ps of transition at a
   bank's ``scan_in`` in the shift mode, as read on top route 4 (run 26's
   flow reads 22 bank pins over 320 ps at SS, the figure not taken); bank
   pins have no sign-off limit.
-- The tightest margins of the top at sign-off (run 26): output setup
+- The tightest margins of run 26's top at sign-off, AXI4-Lite ports counted
+  from the ``axi_clk`` mean: output setup
   +4.4 ps at SS and output hold +3.5 ps at FF on ``axi_bvalid``, internal
   and shift-mode hold +6.7 ps at FF, port skew 46.0 ps of 50, clock pin
   slew 53.4 ps of 60 at TT, and the worst data slew 319.5 ps of 320 at

@@ -5,9 +5,9 @@ Tillite-L1 is handed to chip integration as one hard block, ``tillite_l1``,
 470.016 by 391.680 um in ASAP7. It routes signals on M1 to M7 and carries its
 supplies on M8 and M9 over the whole die. Inside it the bank partition
 ``l1_bank`` (191.472 by 146.560 um, M1 to M6) is placed four times as ``u_bank0``
-to ``u_bank3``. Both levels are routed and signed off. What the ports do is
-specified in the interface note, and the floorplan, clocking and budgets are
-derived in the plan.
+to ``u_bank3``. The sign-off state of each level is given in the README's
+targets table. What the ports do is specified in the interface note, and the
+floorplan, clocking and budgets are derived in the plan.
 
 Hand-off views
 --------------

@@ -7,36 +7,19 @@ distance search, and an AXI4-Lite register block. It is built in ASAP7 for
 1.0 GHz at SS (0.63 V, 100 C) as one hardened bank partition, `l1_bank`, placed
 four times under the top level `tillite_l1`.
 
-The committed flow signs off both levels. The partition `l1_bank` ends its
-whole sign-off run in SIGNOFF PASS at 53.0% utilization and a 28,062 um2
-outline (bank run 6, the layout of bank run 5 with the current bench), and
-its release run (`signoff run --release`) in SIGNOFF PASS; the committed
-flow rebuilds it byte for byte (run 25). The top, built by the committed
-flow's single ECO round with its late slew session and second route, ends
-its whole sign-off run and its release run in SIGNOFF PASS with 30 checks
-passed (run 26, runs/tillite_l1_single_round_2.rst, flow of commit
-0ea7c75). That run
-started from the threshold-voltage stage after the first route
-(`5_4_vt.odb`), which a clean checkout gives byte for byte (run 25), and its
-edit sessions, rerun from the committed scripts, gave the same databases.
-`make signoff` from a clean checkout of commit 7c9e739 (run 27,
-runs/clean_signoff_1.rst) rebuilds both levels byte for byte (the top's
-`final.odb` is run 26's), ends both whole sign-off runs in SIGNOFF PASS and
-passes every own check, in 19,420 s (5 h 24 min) against the 5 hours asked
-(open items). The figures below hold for run 27.
-
-Commit a8a4605 changed the top's constraints (runs/axi_reference.rst): the
-AXI4-Lite ports now count from the `core_clk` mean, the clock of the master,
-with a two-cycle relation to the register block's `axi_clk` flops that
-`formal/aclken_phase.sby` proves, where they counted from the `axi_clk` mean
-before. The top is therefore not signed off under the current constraints.
-`make signoff` on a clean clone of that commit (run 28,
-runs/clean_signoff_2.rst) rebuilt the partition byte for byte (`final.odb` of
-bank run 5) with SIGNOFF PASS and 28 checks, and the top had reached its
-first detailed route when these figures were written. This machine runs the
-flow about 2 to 3 times slower than the one of run 27 (the partition's
-`make gds` took 7,361 s against 2,748 s), so the run will not end within
-one working session.
+Sign-off state at this commit: the partition `l1_bank` is
+signed off, and the top `tillite_l1` is not. The partition's whole sign-off
+run and its release run (`signoff run --release`) end in SIGNOFF PASS (bank
+runs 5 and 6), and `make signoff` from a clean checkout rebuilds it byte for
+byte (runs 27 and 28). The top's constraints count the AXI4-Lite ports from
+the `core_clk` mean (commit a8a4605), and no top built under them has yet
+been routed and judged by a sign-off run; `make signoff` from a clean
+checkout of commit 2f9c6bb was rebuilding it when these lines were written
+(run 29, runs/clean_signoff_3.rst). The last signed-off top, run 26 (flow of
+commit 0ea7c75, SIGNOFF PASS with 30 checks and release run SIGNOFF PASS),
+was judged under the earlier constraints, which counted the AXI4-Lite ports
+from the `axi_clk` mean. The targets table below gives each figure with its
+run and says which constraints it was measured under.
 
 Release 1.0 (tag `v1.0`, release note `doc/release.rst`) is the earlier
 signed-off pair: the same partition and the top of the four-round flow (top
@@ -51,7 +34,7 @@ Figures come from the runs named in the last column (runs/index.rst lists
 every run). Bank run 5 is the fifth whole sign-off run of `l1_bank`, made with
 the flow and RTL of commit 06122be; bank run 6 signs off the same layout with
 the bench of commit ce9e478, and the bank release run (commit 3d6b5bb) judges
-it with the release bars. Run 26 is the committed flow's top
+it with the release bars. Run 26 is the top of commit 0ea7c75's flow
 (runs/tillite_l1_single_round_2.rst): the first route of top route 4, one ECO
 round, a late slew session and a second route, signed off by its whole
 sign-off run, which ran without `--record`, so that `runs/signoff.csv` keeps
@@ -104,13 +87,11 @@ listed besides:
   estimates, the AXI outputs that leave the `core_clk` flags miss setup at
   SS by 17.4 ps (`axi_arready`), while their hold at FF has 69 ps, and the
   `axi_clk` registers arrive 45.0 ps (SS) and 26.6 ps (FF) after the
-  `core_clk` mean. The flow's own mean of the `core_clk` flops, to which the
-  tree aligns the port flags and the register block, is 29.6 ps later than
-  sign-off's mean on the same database, for a cause not yet found. The
-  threshold-voltage stages after each route swap failing setup paths to SLVT
-  and may recover the 17.4 ps; if sign-off's port skew judges the `axi_clk`
-  registers against the `core_clk` mean, the 45 ps leaves little of its
-  50 ps (runs/clean_signoff_2.rst).
+  `core_clk` mean. The tree session's setup repair had given 15 tree
+  buffers of the south strip their SLVT flavour after the tree's targets
+  were set, which moved the `core_clk` mean 29.6 ps earlier; the tree is
+  held dont_touch through the repairs since commit 2f9c6bb, and run 29
+  rebuilds the top from its clock tree with it (runs/clean_signoff_3.rst).
 - `handoff/manifest.txt` lists the package of run 27. The interface,
   integration and hand-off notes and the functional SDC have changed since,
   and `make handoff` rewrites the manifest from run 28's databases once its
