@@ -1,3 +1,4 @@
+source flow/tillite_l1/reference_parasitics.tcl
 source sdc/tillite_l1_func.sdc
 
 # SCAN ENABLE

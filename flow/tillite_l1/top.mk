@@ -7,7 +7,8 @@ TOP_THREADS ?= 6
 ROUTE_THREADS := 12
 TOP_SDC     := sdc/$(TOP)_func.sdc
 TOP_FLOW_SDC := flow/$(TOP)/flow.sdc
-TOP_CONSTRAINTS := $(TOP_FLOW_SDC) $(TOP_SDC)
+TOP_FLOW_SHIFT_SDC := flow/$(TOP)/flow_shift.sdc
+TOP_CONSTRAINTS := $(TOP_FLOW_SDC) $(TOP_SDC) $(TOP_FLOW_SHIFT_SDC) flow/$(TOP)/reference_parasitics.tcl
 BANK_GDS    := build/l1_bank/final.gds
 VIEWS       := build/views
 VIEW_CORNERS := SS TT FF
@@ -137,13 +138,13 @@ SHIFT_SDC := sdc/$(TOP)_shift.sdc
 $(TOP_BUILD)/.shift_fast.sum: $(TOP_BUILD)/4_2_hold.odb flow/lib/clock.tcl $(TOP_CORNERS) \
 	$(TOP_CONSTRAINTS) $(SHIFT_SDC)
 $(TOP_BUILD)/4_3_shift.odb: $(TOP_BUILD)/.shift_fast.sum
-	$(call run_stage,$(TOP_LOGS),shift_fast,$(TOP_ENV) CLOCK_PART=repair REPAIR_CORNER=fast REPAIR_SDC=$(SHIFT_SDC) \
+	$(call run_stage,$(TOP_LOGS),shift_fast,$(TOP_ENV) CLOCK_PART=repair REPAIR_CORNER=fast REPAIR_SDC=$(TOP_FLOW_SHIFT_SDC) \
 	  REPAIR_SOURCE=4_2_hold REPAIR_TARGET=4_3_shift $(TOP_OPENROAD) flow/lib/clock.tcl)
 
 $(TOP_BUILD)/.shift_slow.sum: $(TOP_BUILD)/4_3_shift.odb flow/lib/clock.tcl $(TOP_LIBRARY) \
 	$(TOP_CONSTRAINTS) $(SHIFT_SDC)
 $(TOP_BUILD)/4_4_shift.odb: $(TOP_BUILD)/.shift_slow.sum
-	$(call run_stage,$(TOP_LOGS),shift_slow,$(TOP_ENV) CLOCK_PART=repair REPAIR_CORNER=slow REPAIR_SDC=$(SHIFT_SDC) \
+	$(call run_stage,$(TOP_LOGS),shift_slow,$(TOP_ENV) CLOCK_PART=repair REPAIR_CORNER=slow REPAIR_SDC=$(TOP_FLOW_SHIFT_SDC) \
 	  REPAIR_SOURCE=4_3_shift REPAIR_TARGET=4_4_shift $(TOP_OPENROAD) flow/lib/clock.tcl)
 
 $(TOP_BUILD)/.cts.sum: $(TOP_BUILD)/4_4_shift.odb flow/lib/clock.tcl $(TOP_LIBRARY) \
