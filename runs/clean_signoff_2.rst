@@ -1,12 +1,13 @@
-make signoff, second run: the AXI4-Lite budgets from core_clk (in progress)
-===========================================================================
+make signoff, second run: the AXI4-Lite budgets from core_clk (stopped)
+=======================================================================
 
 ``make signoff`` on a fresh clone of commit a8a4605, with ``build`` linked to
 an empty folder, started at 2026-12-28 20:42:22. It is the first rebuild
 under the constraints that count the AXI4-Lite ports from the ``core_clk``
-mean (runs/axi_reference.rst). This record holds what the run had done when
-the commit that adds it was made. The run was still in the top's first
-detailed route then.
+mean (runs/axi_reference.rst). The run was stopped in the top's first
+detailed route, when the session ended, and was not resumed: run 29
+(runs/clean_signoff_3.rst) found why the flow's clock mean differed from
+sign-off's and rebuilt the top from its placement with the fixes.
 
 Partition
 ---------
@@ -103,10 +104,10 @@ outside 450 to 625 ps. Their arrivals at SS in 25 ps bins:
 
     350: 1   450: 50   475: 1,080   500: 1,954   525: 1,457   550: 3,286   575: 673   600: 1
 
-The next place to look is how the tree session's ``clock_arrival`` (the
-first rise line of ``report_arrival``, midway between its two figures)
-differs from sign-off's midway between the earliest early and the latest
-late arrival. The threshold-voltage stages after
+The cause, found in run 29: the tree session's setup repair gave 15 of the
+tree's buffers, on the south strip's root, their SLVT flavour after the
+targets were set (runs/clean_signoff_3.rst); the two measures agree on any
+one database. The threshold-voltage stages after
 each route swap failing setup paths to SLVT, which measured +10 to +17 ps a
 cell on these paths in run 25, so the outputs may still meet after routing.
 

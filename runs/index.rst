@@ -315,8 +315,8 @@ standard-cell area without macros and taps.
    * - 28
      - both
      - ``make signoff`` on commit a8a4605 (AXI from the ``core_clk`` mean):
-       partition rebuilt byte for byte, SIGNOFF PASS; top in its first
-       detailed route at this record
+       partition rebuilt byte for byte, SIGNOFF PASS; top stopped in its
+       first detailed route
      - -17.4 (AXI output, after the tree, placement estimates)
      - not run
      - +49.1 (AXI, after the tree)
@@ -325,6 +325,18 @@ standard-cell area without macros and taps.
      - not run
      - `make signoff, second run <clean_signoff_2.rst>`_ and
        `AXI budgets from core_clk <axi_reference.rst>`_
+   * - 29
+     - both
+     - ``make signoff`` on commit 7f4f8e3 (tree held through the repairs,
+       port delays read after estimates): top rebuilt from its placement,
+       in progress at this record
+     - +15.0 (AXI output, after the tree, first try)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `make signoff, third run <clean_signoff_3.rst>`_
 
 The cell counts at each synthesis and the choice of the response queue depth
 are in `cell counts <cell_counts.rst>`_.

@@ -1,0 +1,84 @@
+make signoff, third run: the clock tree held and the port delays counted from sign-off's mean (in progress)
+=========================================================================================================
+
+``make signoff`` on a fresh clone of commit 7f4f8e3, with ``build`` linked to
+the folder of run 28, started at 2026-12-29 16:58:49 UTC. The stages are
+stamped by the content of their inputs, so the partition's stages, whose
+inputs did not change, were not run again, and the top's flow restarted from
+its global placement, whose constraints file changed. This record holds what
+the run had done when the commit that adds it was made.
+
+Why run 28 was stopped
+----------------------
+
+Run 28 (runs/clean_signoff_2.rst) left two questions after the top's clock
+tree: the tree session's mean of the ``core_clk`` flops (571.9 ps at SS) lay
+29.6 ps after sign-off's mean on the saved database (542.3 ps), and the worst
+AXI output missed setup at SS by 17.4 ps on placement estimates. Both were
+read with ``scripts/axi_margins.tcl`` (sign-off's ``mean_clock_arrival`` and
+the sign-off constraints, one corner a session, placement estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database (run 28, SS)
+     - ``core_clk`` mean
+     - ``axi_clk`` mean
+     - worst AXI output setup
+   * - after the tree, before the session's repair (saved for this probe)
+     - 571.9 ps
+     - 587.4 ps
+     - -30.7 ps (``axi_aclken``, before setup repair)
+   * - ``4_1_cts`` (after the session's repair)
+     - 542.3 ps
+     - 587.6 ps
+     - -17.7 ps (``axi_arready``)
+   * - ``4_cts`` and ``5_1_grt``
+     - 542.8 ps
+     - 587.8 ps
+     - -17.4 ps (``axi_arready``)
+
+The two measures agree on any one database; the mean moved within the tree
+session, after the targets were set. A comparison of the cell masters of the
+two databases found 15 buffers of the tree whose flavour the session's setup
+repair had changed from LVT to SLVT: the seven buffers of the south strip's
+root delay chain, the root and first-level buffers and five delay buffers of
+that strip's tree, and one leaf buffer. The south strip holds most of the
+``core_clk`` flops, so its flops came earlier, the mean with them, while the
+port flops, the register block and the banks hang on branches of their own.
+The stages after the tree moved the mean by 0.5 ps. Commit 2f9c6bb holds the
+tree's 891 buffers dont_touch from the tree session on, until the routed
+port skew edits, which lift the mark.
+
+A second difference lay in the constraints. ``at_mean_arrival`` picks the
+port delays' reference register when the SDC is read, on the parasitics the
+session holds then, and the flow's repair sessions read the SDC before any.
+On the ``4_cts`` of this run's first try (the held tree, last section),
+the register that such a read picks is reached after the mean that the same
+database gives with estimates:
+
+::
+
+    REF slow core_clk: flow reference u_miss.slot_line_q[0]_reg/CLK at 584.8 ps with estimates, mean 572.7, off +12.1
+    REF fast core_clk: flow reference u_miss.slot_line_q[31]_reg/CLK at 368.0 ps with estimates, mean 339.5, off +28.5
+
+Every top port was therefore counted 12 to 29 ps later in the flow than
+sign-off counts it; the worst AXI input hold at FF read -10.2 ps by
+sign-off's reference after the FF hold session had ended at +8.1 ps by its
+own. Commit 7f4f8e3 makes the placement estimates before the port delays in
+every flow session that reads its constraints with the tree built. Read that
+way, the pick lies on the mean:
+
+::
+
+    REF fast core_clk,g_landing[1].u_landing.g_slot[2].response_slot_q[59]_reg/CLK at 339.5, mean 339.5, off -0.0
+    REF slow core_clk,g_landing[3].u_landing.g_slot[2].response_slot_q[165]_reg/CLK at 572.7, mean 572.7, off -0.0
+
+and in the shift mode it is the register that a read after estimates picks
+(``u_search.hits_q[8]_reg``), where the bare read picked ``axi_rdata[10]_reg``.
+
+A first try of this run on commit 2f9c6bb (the held tree alone) gave, after
+the clock tree stages, at SS: ``core_clk`` mean 572.7 ps, ``axi_clk`` mean
+587.6 ps (offset +14.8 ps, +18.5 ps at FF), worst AXI output setup +15.0 ps
+(``axi_arready``); at FF the worst AXI input hold read -10.2 ps, which led
+to the second change. That try was stopped in its global route.
