@@ -82,3 +82,61 @@ the clock tree stages, at SS: ``core_clk`` mean 572.7 ps, ``axi_clk`` mean
 587.6 ps (offset +14.8 ps, +18.5 ps at FF), worst AXI output setup +15.0 ps
 (``axi_arready``); at FF the worst AXI input hold read -10.2 ps, which led
 to the second change. That try was stopped in its global route.
+
+Top clock tree
+--------------
+
+The stages before the tree gave the databases of run 28 again (global
+placement and resize rerun, the detailed placement's input unchanged). The
+tree session (559 s) reports the same means as run 28's before its repair,
+and the repair now leaves the tree alone:
+
+::
+
+    clock: core flops 571.9 ps, register block flops 587.5 ps at SS
+    clock: 6 port flops 549.0 ps at SS
+    clock: 891 tree buffers held dont_touch through the repairs
+    [INFO RSZ-0051] Resized 458 instances: 138 up, 6 up match, 0 down, 314 VT
+    [INFO RSZ-0032] Inserted 1553 hold buffers.
+
+``scripts/axi_margins.tcl`` on ``4_cts`` (after every clock tree stage), one
+corner a session, placement estimates, sign-off constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - ``core_clk`` mean (sign-off's definition)
+     - 572.7 ps
+     - 339.5 ps
+   * - ``axi_clk`` mean
+     - 587.6 ps (+14.8 ps)
+     - 358.1 ps (+18.5 ps)
+   * - AXI output setup (worst, ``axi_arready``)
+     - +15.0 ps
+     - +70.0 ps
+   * - AXI output hold (worst, ``axi_aclken``)
+     - +97.9 ps
+     - +62.2 ps
+   * - AXI input setup (worst, ``axi_rdata[0]_reg/D``)
+     - +575.4 ps
+     - +888.8 ps
+   * - AXI input hold (worst, ``u_axi.address_held_q_reg/D``)
+     - +68.0 ps
+     - +10.6 ps
+
+Against run 28 after the same stages, the worst AXI output setup at SS went
+from -17.4 to +15.0 ps and the worst AXI input hold at FF, by sign-off's
+reference, from the first try's -10.2 to +10.6 ps.
+
+The worst setup path at SS on these estimates (the flow's session reads
+-51.6 ps as well) runs from the request port flop
+``g_request_port[3].u_port.head_valid_reg`` (clocked at 607.4 ps) to
+``u_bank3/breq_id[0]``: 289.6 ps of it are the estimated wire up the bank
+channel into the bank pin buffer. The five worst endpoints are all
+``u_bank3`` request pins (-51.6 to -21.6 ps). In run 28 the repair's SLVT
+tree buffers had clocked the south strip, where these flops stand, earlier,
+which shortened these paths at the cost of the targets above. The global
+route's repair and the stages after the route work on them.
