@@ -1,5 +1,5 @@
 make signoff, third run: the clock tree held and the port delays counted from sign-off's mean (in progress)
-=========================================================================================================
+===========================================================================================================
 
 ``make signoff`` on a fresh clone of commit 7f4f8e3, with ``build`` linked to
 the folder of run 28, started at 2026-12-29 16:58:49 UTC. The stages are
@@ -140,3 +140,42 @@ channel into the bank pin buffer. The five worst endpoints are all
 tree buffers had clocked the south strip, where these flops stand, earlier,
 which shortened these paths at the cost of the targets above. The global
 route's repair and the stages after the route work on them.
+
+Global route
+------------
+
+The global route (2,627 s) ends with no overflow on any layer (12.67% of the
+resources used, 1,049,461 um over 44,764 nets). Its repair starts from
+-57.56 ps worst setup (TNS -2,404 ps) on the global route's estimates and
+ends at 0.00 ps with hold +10.30 ps (16 buffers, 128 cells resized, 100 of
+them to another flavour, 17 hold buffers):
+
+::
+
+    wns max -57.56
+    tns max -2404.38
+    worst slack min 2.14
+    ...
+    wns max 0.00
+    tns max 0.00
+    worst slack min 10.30
+
+``scripts/axi_margins.tcl`` on ``5_1_grt`` (placement estimates, sign-off
+constraints): ``core_clk`` mean 572.7 ps (SS) and 339.5 ps (FF),
+``axi_clk`` +14.8 and +18.5 ps after it; AXI output setup +13.3 ps at SS
+(``axi_arready``), output hold +62.2 ps at FF (``axi_aclken``), input setup
++577.2 ps at SS, input hold +10.7 ps at FF (``u_axi.address_held_q_reg/D``).
+
+The partition's whole sign-off run, beside the top's flow, ended again in
+SIGNOFF PASS with 28 checks and the figures of bank run 5. The top's first
+detailed route started at 18:12 UTC.
+
+Not run yet
+-----------
+
+The top's detailed routes, threshold-voltage stages, ECO round, fill, GDS,
+its whole sign-off run, and the own checks that read the final databases
+(flat timing, scan shift, gate-level latency, four-state check on the final
+netlists, Vt share, latency table). The stages are stamped by content, so a
+``make signoff`` in a checkout of the same commit whose ``build`` still holds
+this run's databases goes on from the last finished stage.

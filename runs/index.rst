@@ -328,12 +328,12 @@ standard-cell area without macros and taps.
    * - 29
      - both
      - ``make signoff`` on commit 7f4f8e3 (tree held through the repairs,
-       port delays read after estimates): top rebuilt from its placement,
-       in progress at this record
-     - +15.0 (AXI output, after the tree, first try)
-     - not run
-     - not run
-     - not run
+       port delays read after estimates): top rebuilt through its global
+       route, first detailed route running at this record
+     - 0.0 (global route, repaired; AXI output +13.3)
+     - 0
+     - +10.3 (global route, repaired; AXI input +10.7)
+     - 0
      - not run
      - not run
      - `make signoff, third run <clean_signoff_3.rst>`_

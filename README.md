@@ -83,7 +83,10 @@ listed besides:
   levels equal to run 26's.
 - The AXI margins against the `core_clk` mean, the port skew of the
   `axi_clk` registers against it, and the four-state check on the final
-  netlists wait for run 29's top (runs/clean_signoff_3.rst). The clock
+  netlists wait for run 29's top (runs/clean_signoff_3.rst), which had
+  passed its global route with no overflow, setup 0.0 ps and hold
+  +10.3 ps on the route's estimates, the AXI outputs +13.3 ps (setup, SS)
+  and the AXI inputs +10.7 ps (hold, FF) from the `core_clk` mean. The clock
   tree is held dont_touch through the repairs, and the flow's sessions
   estimate parasitics before they read the port delays, so that the flow
   counts the ports from the same mean as sign-off.
