@@ -168,7 +168,9 @@ constraints): ``core_clk`` mean 572.7 ps (SS) and 339.5 ps (FF),
 
 The partition's whole sign-off run, beside the top's flow, ended again in
 SIGNOFF PASS with 28 checks and the figures of bank run 5. The top's first
-detailed route started at 18:12 UTC.
+detailed route started at 18:12 UTC. Its first pass took 3,497 s (peak
+20.4 GB) and left 19,004 violations; its second pass had reached 60% with
+14,361 at 19:58 UTC, when this record was last written.
 
 Not run yet
 -----------
