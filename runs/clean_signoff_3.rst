@@ -1,5 +1,5 @@
-make signoff, third run: the clock tree held and the port delays counted from sign-off's mean (in progress)
-===========================================================================================================
+make signoff, third run: the clock tree held and the port delays counted from sign-off's mean (stopped)
+=======================================================================================================
 
 ``make signoff`` on a fresh clone of commit 7f4f8e3, with ``build`` linked to
 the folder of run 28, started at 2026-12-29 16:58:49 UTC. The stages are
@@ -181,3 +181,12 @@ its whole sign-off run, and the own checks that read the final databases
 netlists, Vt share, latency table). The stages are stamped by content, so a
 ``make signoff`` in a checkout of the same commit whose ``build`` still holds
 this run's databases goes on from the last finished stage.
+
+End of the run
+--------------
+
+The run was stopped in the top's first detailed route by the end of the
+session, and its build folder was not kept: the next run, run 30
+(runs/clean_signoff_4.rst), started again from an empty folder on a clean
+checkout of the same flow. Run 30 gave every figure above again, to the
+global route's repair.

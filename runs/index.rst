@@ -329,7 +329,7 @@ standard-cell area without macros and taps.
      - both
      - ``make signoff`` on commit 7f4f8e3 (tree held through the repairs,
        port delays read after estimates): top rebuilt through its global
-       route, first detailed route running at this record
+       route, stopped in its first detailed route
      - 0.0 (global route, repaired; AXI output +13.3)
      - 0
      - +10.3 (global route, repaired; AXI input +10.7)
@@ -337,6 +337,19 @@ standard-cell area without macros and taps.
      - not run
      - not run
      - `make signoff, third run <clean_signoff_3.rst>`_
+   * - 30
+     - both
+     - ``make signoff`` on a clean checkout of the flow of run 29, empty build
+       folder: partition rebuilt byte for byte, SIGNOFF PASS; top through its
+       global route with run 29's figures, first detailed route running at
+       this record
+     - 0.0 (global route, repaired)
+     - 0
+     - +10.3 (global route, repaired)
+     - 0
+     - not run
+     - not run
+     - `make signoff, fourth run <clean_signoff_4.rst>`_
 
 The cell counts at each synthesis and the choice of the response queue depth
 are in `cell counts <cell_counts.rst>`_.
