@@ -185,8 +185,8 @@ this run's databases goes on from the last finished stage.
 End of the run
 --------------
 
-The run was stopped in the top's first detailed route by the end of the
-session, and its build folder was not kept: the next run, run 30
+The run was stopped in the top's first detailed route, and its build folder
+was not kept: the next run, run 30
 (runs/clean_signoff_4.rst), started again from an empty folder on a clean
 checkout of the same flow. Run 30 gave every figure above again, to the
 global route's repair.

@@ -108,7 +108,30 @@ placement estimates, sign-off constraints) reads run 29's figures:
     AXI fast min inputs: 10.7 ps at u_axi.address_held_q_reg/D
     AXI fast min outputs: 62.2 ps at axi_aclken
 
-The top's first detailed route started at 23:42 UTC.
+The top's first detailed route started at 23:42 UTC (twelve threads, peak
+22.3 GB). Its passes, as the router reports them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it
+     - wall time
+   * - 0
+     - 24,033
+     - 52 min 42 s
+   * - 1
+     - 7,202
+     - 59 min 31 s
+   * - 2
+     - 6,294
+     - 24 min 1 s
+   * - 3
+     - 1,168
+     - 15 min 56 s
+
+The fourth pass was at 40% with 1,061 violations at 02:10 UTC, when this
+record was last written.
 
 Not run yet
 -----------
