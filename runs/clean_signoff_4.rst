@@ -129,9 +129,18 @@ The top's first detailed route started at 23:42 UTC (twelve threads, peak
    * - 3
      - 1,168
      - 15 min 56 s
+   * - 4
+     - 597
+     - 8 min 28 s
+   * - 5
+     - 345
+     - 6 min 15 s
+   * - 6
+     - 278
+     - 6 min 7 s
 
-The fourth pass was at 40% with 1,061 violations at 02:10 UTC, when this
-record was last written.
+The seventh pass was running at 02:29 UTC, when this record was last
+written.
 
 Not run yet
 -----------
