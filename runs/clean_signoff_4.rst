@@ -1,5 +1,5 @@
-make signoff, fourth run: the same flow from an empty build folder (in progress)
-================================================================================
+make signoff, fourth run: the same flow from an empty build folder (stopped)
+============================================================================
 
 ``make signoff`` on a fresh clone of commit 3b02689, with ``build`` linked to
 an empty folder on a machine of 15 cores at 2.0 GHz and 47 GB, started at
@@ -153,3 +153,12 @@ rest of the top and its sign-off take about nine hours on this machine. The
 stages are stamped by content, so a ``make signoff`` in a checkout of the
 same flow whose ``build`` still holds this run's databases goes on from the
 last finished stage.
+
+End of the run
+--------------
+
+The run was stopped in the top's first detailed route, during its seventh
+pass, and its build folder was not kept: the next run, run 31
+(runs/clean_signoff_5.rst), started again from an empty folder on a clean
+checkout of the same flow. Run 31 gave every figure above again, to the
+global route's repair and the AXI margins on its estimates.

@@ -341,8 +341,8 @@ standard-cell area without macros and taps.
      - both
      - ``make signoff`` on a clean checkout of the flow of run 29, empty build
        folder: partition rebuilt byte for byte, SIGNOFF PASS; top through its
-       global route with run 29's figures, first detailed route running at
-       this record
+       global route with run 29's figures, stopped in its first detailed
+       route (pass 7)
      - 0.0 (global route, repaired)
      - 0
      - +10.3 (global route, repaired)
@@ -350,6 +350,19 @@ standard-cell area without macros and taps.
      - not run
      - not run
      - `make signoff, fourth run <clean_signoff_4.rst>`_
+   * - 31
+     - both
+     - ``make signoff`` on a clean checkout of the same flow, empty build
+       folder: partition rebuilt byte for byte, SIGNOFF PASS; top through its
+       global route with run 30's figures, first detailed route running at
+       this record; two route probes on the partition
+     - 0.0 (global route, repaired; AXI output +13.3)
+     - 0
+     - +10.3 (global route, repaired; AXI input +10.7)
+     - 0
+     - not run
+     - not run
+     - `make signoff, fifth run <clean_signoff_5.rst>`_
 
 The cell counts at each synthesis and the choice of the response queue depth
 are in `cell counts <cell_counts.rst>`_.

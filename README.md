@@ -11,12 +11,12 @@ Sign-off state at this commit: the partition `l1_bank` is
 signed off, and the top `tillite_l1` is not. The partition's whole sign-off
 run and its release run (`signoff run --release`) end in SIGNOFF PASS (bank
 runs 5 and 6), and `make signoff` from a clean checkout rebuilds it byte for
-byte (runs 27 to 30, run 30 from an empty build folder on another machine).
+byte (runs 27 to 31, runs 30 and 31 from an empty build folder on other machines).
 The top's constraints count the AXI4-Lite ports from the `core_clk` mean
 (commit a8a4605), and no top built under them has yet been routed and
 judged by a sign-off run; `make signoff` from a clean checkout of the flow of
-commit 7f4f8e3 was rebuilding it when these lines were written (run 30,
-runs/clean_signoff_4.rst). The last signed-off top, run 26 (flow of
+commit 7f4f8e3 was rebuilding it when these lines were written (run 31,
+runs/clean_signoff_5.rst). The last signed-off top, run 26 (flow of
 commit 0ea7c75, SIGNOFF PASS with 30 checks and release run SIGNOFF PASS),
 was judged under the earlier constraints, which counted the AXI4-Lite ports
 from the `axi_clk` mean. The targets table below gives each figure with its
@@ -48,8 +48,8 @@ ECO round) are in `doc/release.rst`.
 | four hits per cycle, 128 B per cycle | 128 B per cycle | bench `test=workload` under signoff, run 26 | met |
 | 1.0 GHz at SS with 5% OCV, setup, partition | +18.4 ps | bank runs 5 and 6 | met |
 | hold at FF, partition | +7.7 ps | bank runs 5 and 6 | met |
-| 1.0 GHz at SS, top | +4.4 ps (output setup on `axi_bvalid`, AXI counted from the `axi_clk` mean; +19.2 ps on internal paths); passes in both modes at every corner. Under the current constraints (AXI from the `core_clk` mean): not yet measured on a routed layout | run 26, sign-off; run 30 in progress | met under commit 7c9e739's constraints; open under the current ones |
-| hold at FF, top | +3.5 ps (output hold on `axi_bvalid`, from the `axi_clk` mean), +6.7 ps on internal paths and in the shift mode; passes at every corner (run 25: -9.3 ps). Under the current constraints: not yet measured on a routed layout | run 26, sign-off; run 30 in progress | met under commit 7c9e739's constraints; open under the current ones |
+| 1.0 GHz at SS, top | +4.4 ps (output setup on `axi_bvalid`, AXI counted from the `axi_clk` mean; +19.2 ps on internal paths); passes in both modes at every corner. Under the current constraints (AXI from the `core_clk` mean): not yet measured on a routed layout | run 26, sign-off; run 31 in progress | met under commit 7c9e739's constraints; open under the current ones |
+| hold at FF, top | +3.5 ps (output hold on `axi_bvalid`, from the `axi_clk` mean), +6.7 ps on internal paths and in the shift mode; passes at every corner (run 25: -9.3 ps). Under the current constraints: not yet measured on a routed layout | run 26, sign-off; run 31 in progress | met under commit 7c9e739's constraints; open under the current ones |
 | port skew and clock slew, top | 46.0 ps at SS against 50 (0 of 3,136 port registers over); clock pin slew 53.4 ps at TT against 60 (run 25: 86.6 ps) | run 26, sign-off | met |
 | slew and capacitance, top | 0 pins over 320 ps at every corner, worst `place15610/A` at 319.5 ps at SS (run 25: 13 pins) | run 26, sign-off | met |
 | flat timing across both levels | setup +4 ps at SS, hold +4 ps at FF and +23 ps at SS; every loaded driver annotated | `scripts/flat_timing`, run 26 with bank run 6 | met |
@@ -63,7 +63,7 @@ ECO round) are in `doc/release.rst`.
 | about 95,000 cells (20,000 a partition, 15,000 top) | 15,598 a partition and 29,173 top synthesized; 19,845 a partition and 45,225 top placed (124,605) | sign-off figures synth_cells, bank run 5; `scripts/vt_share`, run 26 | recorded, not padded |
 | DRC and LVS, partition | pass | bank runs 5 and 6 | met |
 | DRC and LVS, top | pass; routing check clean | run 26, sign-off | met |
-| both levels sign off flat | bank SIGNOFF PASS and release run SIGNOFF PASS; top SIGNOFF PASS (run 26, 30 checks) and its release run (`signoff run --release`) SIGNOFF PASS; flat timing passes | bank run 6 and bank release run, run 26; runs 28 and 30 (partition SIGNOFF PASS, 28 checks); run 30 in progress | met under commit 7c9e739's constraints; the top is open under the current ones |
+| both levels sign off flat | bank SIGNOFF PASS and release run SIGNOFF PASS; top SIGNOFF PASS (run 26, 30 checks) and its release run (`signoff run --release`) SIGNOFF PASS; flat timing passes | bank run 6 and bank release run, run 26; runs 28, 30 and 31 (partition SIGNOFF PASS, 28 checks); run 31 in progress | met under commit 7c9e739's constraints; the top is open under the current ones |
 
 ## Open items
 
@@ -75,17 +75,20 @@ listed besides:
 - `make signoff` from a clean checkout takes 19,420 s (5 h 24 min, run 27)
   against the 5 hours asked; three earlier flows took 6.6, 5.7 and 6.1
   hours by their stage times. The top's three detailed routes take 10,439 s
-  of it: each routes the whole layout from its guides (the late route: 911
-  markers after its first pass for 16 changed nets), and their later passes
-  run on one or two cores, so the first route serves only the round's
-  extraction.
+  of it: the router routes only the nets without wires, but each route in a
+  new session works every tile of the layout in its first three passes at
+  about the cost of a full first pass, and reading a routed database back
+  left 499 markers after the first pass for 28 unwired nets of the
+  partition (route probes, runs/clean_signoff_5.rst); their later passes run
+  on one or two cores, so the first route serves only the round's
+  extraction. Fewer routes, not incremental ones, would shorten the run.
 - A GDS stream carries its write time, so GDS checksums (the hand-off
   manifest) change with every stream; `strmcmp` finds run 27's GDS of both
   levels equal to run 26's.
 - The AXI margins against the `core_clk` mean, the port skew of the
   `axi_clk` registers against it, and the four-state check on the final
-  netlists wait for run 30's top (runs/clean_signoff_4.rst), which had
-  passed its global route as run 29's had: no overflow, setup 0.0 ps and
+  netlists wait for run 31's top (runs/clean_signoff_5.rst), which had
+  passed its global route as runs 29 and 30 had: no overflow, setup 0.0 ps and
   hold +10.3 ps on the route's estimates, the AXI outputs +13.3 ps (setup, SS)
   and the AXI inputs +10.7 ps (hold, FF) from the `core_clk` mean. The clock
   tree is held dont_touch through the repairs, and the flow's sessions
@@ -93,12 +96,14 @@ listed besides:
   counts the ports from the same mean as sign-off.
 - `handoff/manifest.txt` lists the package of run 27. The interface,
   integration and hand-off notes and the functional SDC have changed since,
-  and `make handoff` rewrites the manifest from run 30's databases once its
-  top exists.
+  and `make handoff` rewrites the manifest from the databases of a top
+  built under the current constraints once one exists.
 - `make signoff` on a machine of 15 cores at 2.0 GHz: the partition took
   6,107 s and the top's global route 2,159 s in run 30 (run 27, on a faster
   machine: 2,748 s and 1,092 s), so a whole run is expected to take about
-  14 hours there.
+  14 hours there; run 31 took 8,649 s for the partition (its ECO stage beside
+  the route probes) and 2,870 s for the top's global route. Such a run does
+  not end inside one working session unless its build folder is kept.
 - The worst slew pin of run 26 is 0.45 ps under the limit (`place15610/A`,
   319.5 ps at SS), and the port skew 46.0 ps against 50.
 - The scan links from one bank straight to another have no top buffer and
@@ -182,7 +187,7 @@ its routed cell area at 53%, and the top die is 470.016 x 391.680 um.
 | `sdc/` | constraints by level and mode, and the partition's port budget (`sdc/l1_bank_budget.tcl`) |
 | `flow/` | the Tcl flow library (`flow/lib/`) and per-block setup, floorplan, power grid, clock and ECO files |
 | `signoff/` | sign-off configurations, the locked limits and `signoff/pending` |
-| `scripts/` | the project's own checks (reset four-state run, `axi_aclken` phase proof, Vt share, latency figures, scan shift, flat timing, floorplan), a placement density report, an AXI margin and clock mean report for any top stage (`axi_margins.tcl`), and the hand-off generators (`scripts/handoff/`: pin order, budget table, netlists, SPEF, manifest, gate-level latency run and table) |
+| `scripts/` | the project's own checks (reset four-state run, `axi_aclken` phase proof, Vt share, latency figures, scan shift, flat timing, floorplan), a placement density report, an AXI margin and clock mean report for any top stage (`axi_margins.tcl`), a probe of a new session's detailed route on a routed block (`route_probe.tcl`), and the hand-off generators (`scripts/handoff/`: pin order, budget table, netlists, SPEF, manifest, gate-level latency run and table) |
 | `doc/` | specification (`plan.rst`, `interface.rst`), review table, models note, integration and hand-off notes, release note (`release.rst`) |
 | `runs/` | run table, run records and layout pictures |
 | `formal/` | the proof that `axi_aclken` is high exactly in the cycles that end on an `axi_clk` rising edge |
