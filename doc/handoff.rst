@@ -416,8 +416,11 @@ run 27: ``l1_bank`` of bank run 5, signed off in bank run 6 and its release
 run, and ``tillite_l1`` of run 26, signed off under the constraints that
 counted the AXI4-Lite ports from the ``axi_clk`` mean
 (runs/tillite_l1_single_round_2.rst). Release 1.0 (``doc/release.rst``)
-delivered the four-round top of top route 4, whose release run also passed. ``signoff/pending`` is
-empty. Open or listed for the receiving team:
+delivered the four-round top of top route 4, whose release run also passed.
+No top built under the current constraints, which count the AXI4-Lite ports
+from the ``core_clk`` mean, has been detail-routed or signed off;
+``signoff/pending`` lists each top check that is open for that reason, with
+its best figure. Open or listed for the receiving team:
 
 - The bank-to-bank scan links above: up to 990 ps of transition at a
   bank's ``scan_in`` in the shift mode, as read on top route 4 (run 26's

@@ -28,7 +28,7 @@ Sign-off
        ``signoff run --release``
      - SIGNOFF PASS, both (the first run's verdict read FAIL only from the stale pending row, removed before the release run)
 
-``signoff/pending`` is empty. Flat timing across both levels
+At the release commit ``signoff/pending`` was empty. Flat timing across both levels
 (``scripts/flat_timing``) passes at SS setup and FF hold with every loaded
 driver annotated.
 

@@ -1,12 +1,12 @@
-make signoff, fifth run: the same flow from an empty build folder (in progress)
-===============================================================================
+make signoff, fifth run: the same flow from an empty build folder (stopped)
+===========================================================================
 
 ``make signoff`` on a fresh clone of commit 8623da6, with ``build`` linked to
 an empty folder on a machine of 15 cores (Xeon at 2.0 GHz) and 47 GB,
 started at 2026-12-30 03:12:59 UTC. The flow's inputs are those of commit
 7f4f8e3 (runs 29 and 30): the commits after it change run records and
-documents only. This record holds what the run had done when the commit that
-adds it was made.
+documents only. The run stopped in the top's first detailed route when
+its session ended (End of the run, below).
 
 Partition
 ---------
@@ -145,15 +145,18 @@ practice three, however few nets it routes. Making the ECO routes
 incremental in a new session would not shorten the run by much; what would
 is fewer routes, which changes the ECO round. No flow change was made.
 
-Not run yet
------------
+End of the run
+--------------
 
-The rest of the top's first detailed route, its threshold-voltage stages,
-ECO round, second and late routes, fill, GDS, its whole sign-off run, and the
-own checks that ``make signoff`` runs after the top's flow (flat timing,
-scan shift at the top, gate-level latency, four-state check on the final
-netlists, ``axi_aclken`` phase, Vt share, latency table). At run 30's stage
-times the top takes about thirteen hours on this machine from the start of
-its first route to the end of its sign-off run. The stages are stamped by content, so a ``make signoff`` in a
-checkout of the same flow whose ``build`` still holds this run's databases
-goes on from the last finished stage.
+The last reading of the top's first detailed route, at 07:47 UTC, had its
+first pass 60% done with 12,786 violations. The stop of the session that
+started the run ended it, about thirteen hours of work before the end of the
+top's sign-off run, and its build folder was not kept, so nothing of it
+remains. Not run: the rest of the top's first
+detailed route, its threshold-voltage stages, ECO round, second and late
+routes, fill, GDS, its whole sign-off run, and the own checks that
+``make signoff`` runs after the top's flow (flat timing, scan shift at the
+top, gate-level latency, four-state check on the final netlists,
+``axi_aclken`` phase, Vt share, latency table). Run 32
+(`clean_signoff_6.rst <clean_signoff_6.rst>`_) starts the same flow again
+from an empty build folder.

@@ -354,8 +354,8 @@ standard-cell area without macros and taps.
      - both
      - ``make signoff`` on a clean checkout of the same flow, empty build
        folder: partition rebuilt byte for byte, SIGNOFF PASS; top through its
-       global route with run 30's figures, first detailed route running at
-       this record; two route probes on the partition
+       global route with run 30's figures, stopped in its first detailed
+       route (pass 0); two route probes on the partition
      - 0.0 (global route, repaired; AXI output +13.3)
      - 0
      - +10.3 (global route, repaired; AXI input +10.7)
@@ -363,6 +363,18 @@ standard-cell area without macros and taps.
      - not run
      - not run
      - `make signoff, fifth run <clean_signoff_5.rst>`_
+   * - 32
+     - both
+     - ``make signoff`` on a clean checkout of the same flow, empty build
+       folder: partition clock tree at
+       this record
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `make signoff, sixth run <clean_signoff_6.rst>`_
 
 The cell counts at each synthesis and the choice of the response queue depth
 are in `cell counts <cell_counts.rst>`_.

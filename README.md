@@ -7,20 +7,23 @@ distance search, and an AXI4-Lite register block. It is built in ASAP7 for
 1.0 GHz at SS (0.63 V, 100 C) as one hardened bank partition, `l1_bank`, placed
 four times under the top level `tillite_l1`.
 
-Sign-off state at this commit: the partition `l1_bank` is
-signed off, and the top `tillite_l1` is not. The partition's whole sign-off
-run and its release run (`signoff run --release`) end in SIGNOFF PASS (bank
-runs 5 and 6), and `make signoff` from a clean checkout rebuilds it byte for
-byte (runs 27 to 31, runs 30 and 31 from an empty build folder on other machines).
-The top's constraints count the AXI4-Lite ports from the `core_clk` mean
-(commit a8a4605), and no top built under them has yet been routed and
-judged by a sign-off run; `make signoff` from a clean checkout of the flow of
-commit 7f4f8e3 was rebuilding it when these lines were written (run 31,
-runs/clean_signoff_5.rst). The last signed-off top, run 26 (flow of
-commit 0ea7c75, SIGNOFF PASS with 30 checks and release run SIGNOFF PASS),
-was judged under the earlier constraints, which counted the AXI4-Lite ports
-from the `axi_clk` mean. The targets table below gives each figure with its
-run and says which constraints it was measured under.
+Sign-off state at this commit: the partition `l1_bank` is signed off, and
+the top `tillite_l1` is not. The partition's whole sign-off run and its
+release run (`signoff run --release`) end in SIGNOFF PASS (bank runs 5 and 6),
+and `make signoff` from a clean checkout rebuilds it byte for byte (runs 27
+to 31). The top's constraints count the AXI4-Lite ports from the `core_clk`
+mean (commit a8a4605), and no top built under them has been detail-routed or
+judged by a sign-off run: `make signoff` takes about 14 hours on a machine of
+15 cores at 2.0 GHz, longer than a working session. Runs 29 to 31 stopped in
+the top's first detailed route when their sessions ended, with their build
+folders lost, and run 32, started in the session of this commit, cannot reach
+the top's sign-off run within it (runs/index.rst). Each check that is open for that reason stands in
+`signoff/pending` with its best figure. The last finished top layout is
+run 26 (flow of commit 0ea7c75, runs/tillite_l1_single_round_2.rst): SIGNOFF
+PASS with 30 checks and its release run in SIGNOFF PASS, judged under the
+earlier constraints, which counted the AXI4-Lite ports from the `axi_clk`
+mean. The targets table below gives each figure with its run and the
+constraints it was measured under.
 
 Release 1.0 (tag `v1.0`, release note `doc/release.rst`) is the earlier
 signed-off pair: the same partition and the top of the four-round flow (top
@@ -40,72 +43,67 @@ it with the release bars. Run 26 is the top of commit 0ea7c75's flow
 round, a late slew session and a second route, signed off by its whole
 sign-off run, which ran without `--record`, so that `runs/signoff.csv` keeps
 release 1.0's figures. Release 1.0's top figures (top route 4 after its fourth
-ECO round) are in `doc/release.rst`.
+ECO round) are in `doc/release.rst`. Every top figure measured on a routed
+layout comes from run 26, made under the earlier constraints (AXI4-Lite
+ports from the `axi_clk` mean); under the current ones, run 31's global
+route (runs/clean_signoff_5.rst) gives the only estimates, and each top row
+stays open until a routed top is signed off.
 
 | target (requirements) | measured | source | status |
 |---|---|---|---|
-| load-hit latency at most 6 cycles to every bank | 6 to each bank, on RTL and on the final netlists of both levels together | bench `test=latency` under signoff and `make latency_table` (`handoff/latency.rst`), run 26 with bank run 5 | met |
+| load-hit latency at most 6 cycles to every bank | 6 to each bank, on RTL and on the final netlists of both levels together | bench `test=latency` under signoff and `make latency_table` (`handoff/latency.rst`), run 26 with bank run 5 | met on RTL; the gate-level run met by run 26; open under the current constraints |
 | four hits per cycle, 128 B per cycle | 128 B per cycle | bench `test=workload` under signoff, run 26 | met |
 | 1.0 GHz at SS with 5% OCV, setup, partition | +18.4 ps | bank runs 5 and 6 | met |
 | hold at FF, partition | +7.7 ps | bank runs 5 and 6 | met |
-| 1.0 GHz at SS, top | +4.4 ps (output setup on `axi_bvalid`, AXI counted from the `axi_clk` mean; +19.2 ps on internal paths); passes in both modes at every corner. Under the current constraints (AXI from the `core_clk` mean): not yet measured on a routed layout | run 26, sign-off; run 31 in progress | met under commit 7c9e739's constraints; open under the current ones |
-| hold at FF, top | +3.5 ps (output hold on `axi_bvalid`, from the `axi_clk` mean), +6.7 ps on internal paths and in the shift mode; passes at every corner (run 25: -9.3 ps). Under the current constraints: not yet measured on a routed layout | run 26, sign-off; run 31 in progress | met under commit 7c9e739's constraints; open under the current ones |
-| port skew and clock slew, top | 46.0 ps at SS against 50 (0 of 3,136 port registers over); clock pin slew 53.4 ps at TT against 60 (run 25: 86.6 ps) | run 26, sign-off | met |
-| slew and capacitance, top | 0 pins over 320 ps at every corner, worst `place15610/A` at 319.5 ps at SS (run 25: 13 pins) | run 26, sign-off | met |
-| flat timing across both levels | setup +4 ps at SS, hold +4 ps at FF and +23 ps at SS; every loaded driver annotated | `scripts/flat_timing`, run 26 with bank run 6 | met |
-| scan shift through every chain on the final netlists | top: 8 chains of 2,911 to 2,916 flops, clean; partition: 8 chains, clean | `scripts/scan_shift`, run 26 with bank run 6, bank run 5 | met |
-| no control output unknown after reset (four-state) | 0 unknown in each of three reset sequences, on the RTL and both synthesized netlists of commit a8a4605; the final netlists are checked by `make signoff` and not yet run | `scripts/reset_xcheck`, runs/axi_reference.rst | met on RTL and synthesized netlists; final netlists open |
+| 1.0 GHz at SS, top | +4.4 ps (output setup on `axi_bvalid`, AXI counted from the `axi_clk` mean), +19.2 ps on internal paths, both modes at every corner. Under the current constraints, global-route estimates only: AXI outputs +13.3 ps from the `core_clk` mean (`axi_arready`), whole top 0.0 ps after the route's repair | run 26, sign-off; run 31, global route and `scripts/axi_margins.tcl` | met by run 26; open under the current constraints |
+| hold at FF, top | +3.5 ps (output hold on `axi_bvalid`, from the `axi_clk` mean), +6.7 ps on internal paths and in the shift mode, every corner. Under the current constraints, global-route estimates only: AXI inputs +10.7 ps (`u_axi.address_held_q_reg/D`) and AXI outputs +62.2 ps from the `core_clk` mean, whole top +10.3 ps | run 26, sign-off; run 31, global route and `scripts/axi_margins.tcl` | met by run 26; open under the current constraints |
+| port skew and clock slew, top | 46.0 ps at SS against 50 (0 of 3,136 port registers over); clock pin slew 53.4 ps at TT against 60. Under the current constraints, estimates only: the `axi_clk` registers 14.8 ps (SS) and 18.5 ps (FF) after the `core_clk` mean | run 26, sign-off; run 31, global route | met by run 26; open under the current constraints |
+| slew and capacitance, top | 0 pins over 320 ps at every corner, worst `place15610/A` at 319.5 ps at SS | run 26, sign-off | met by run 26; open under the current constraints |
+| flat timing across both levels | setup +4 ps at SS, hold +4 ps at FF and +23 ps at SS; every loaded driver annotated | `scripts/flat_timing`, run 26 with bank run 6 | met by run 26; open under the current constraints |
+| scan shift through every chain on the final netlists | top: 8 chains of 2,911 to 2,916 flops, clean; partition: 8 chains, clean | `scripts/scan_shift`, run 26 with bank run 6; bank run 5, again in runs 30 and 31 | met for the partition; the top met by run 26; open under the current constraints |
+| no control output unknown after reset (four-state) | 0 unknown in each of three reset sequences, on the RTL and both synthesized netlists of commit a8a4605; not yet run on final netlists | `scripts/reset_xcheck`, runs/axi_reference.rst | met on RTL and synthesized netlists; final netlists open |
 | partition utilization 53% | 53.0% routed, spare cells counted | bank run 5 | met |
 | plain channels at most 12 um | 11.544 um and 11.520 um | top floorplan, top route 4 (the floorplan of run 26) | met |
-| SLVT at most 35% of cells at each level | 4.4% bank, 9.2% top (4,147 of 45,225 cells) on the final netlists | `scripts/vt_share`, bank run 5, run 26 | met |
-| static IR drop at most 3% per rail (partition share 1.0%, top 2.0%) | partition 0.60% (VDD) and 0.62% (VSS); top 1.48% (VDD, at `u_bank2`) and 1.64% (VSS); 2.08% and 2.26% per rail | bank run 5, run 26 | met |
+| SLVT at most 35% of cells at each level | 4.4% bank, 9.2% top (4,147 of 45,225 cells) on the final netlists | `scripts/vt_share`, bank run 5, run 26 | met for the partition; the top met by run 26; open under the current constraints |
+| static IR drop at most 3% per rail (partition share 1.0%, top 2.0%) | partition 0.60% (VDD) and 0.62% (VSS); top 1.48% (VDD, at `u_bank2`) and 1.64% (VSS); 2.08% and 2.26% per rail | bank run 5, run 26 | met for the partition; the top met by run 26; open under the current constraints |
 | 50 SRAM macros | 32 + 16 + 2 | RTL and both floorplans | met |
 | about 95,000 cells (20,000 a partition, 15,000 top) | 15,598 a partition and 29,173 top synthesized; 19,845 a partition and 45,225 top placed (124,605) | sign-off figures synth_cells, bank run 5; `scripts/vt_share`, run 26 | recorded, not padded |
 | DRC and LVS, partition | pass | bank runs 5 and 6 | met |
-| DRC and LVS, top | pass; routing check clean | run 26, sign-off | met |
-| both levels sign off flat | bank SIGNOFF PASS and release run SIGNOFF PASS; top SIGNOFF PASS (run 26, 30 checks) and its release run (`signoff run --release`) SIGNOFF PASS; flat timing passes | bank run 6 and bank release run, run 26; runs 28, 30 and 31 (partition SIGNOFF PASS, 28 checks); run 31 in progress | met under commit 7c9e739's constraints; the top is open under the current ones |
+| DRC and LVS, top | pass; routing check clean | run 26, sign-off | met by run 26; open under the current constraints |
+| both levels sign off flat | partition: SIGNOFF PASS and release run SIGNOFF PASS, and SIGNOFF PASS with 28 checks again from clean checkouts; top: SIGNOFF PASS with 30 checks and release run SIGNOFF PASS under the earlier constraints, no sign-off run under the current ones | bank run 6 and bank release run, runs 28, 30 and 31; run 26 | met for the partition; the top met by run 26; open under the current constraints |
 
 ## Open items
 
-`signoff/pending` is empty: every check of both levels' whole sign-off runs
-passed on run 27's layouts, made under commit 7c9e739's constraints, and no
-sign-off run has yet judged a top under the current ones. What is open or
-listed besides:
+`signoff/pending` lists what is open at the top under the current
+constraints, with its best figure: the top's whole sign-off run, its slack
+(the AXI4-Lite margins from the `core_clk` mean) and clocks (the `axi_clk`
+registers against that mean), and the own checks that read a final top
+(four-state reset check on the final netlists, flat timing, top scan
+shift, gate-level latency run, Vt share, latency table). No sign-off run
+has judged a top built under the current constraints, so none of these has
+failed; each has simply not run on such a top. The partition has no
+pending row. What is open or listed besides:
 
-- `make signoff` from a clean checkout takes 19,420 s (5 h 24 min, run 27)
-  against the 5 hours asked; three earlier flows took 6.6, 5.7 and 6.1
-  hours by their stage times. The top's three detailed routes take 10,439 s
-  of it: the router routes only the nets without wires, but each route in a
-  new session works every tile of the layout in its first three passes at
-  about the cost of a full first pass, and reading a routed database back
-  left 499 markers after the first pass for 28 unwired nets of the
-  partition (route probes, runs/clean_signoff_5.rst); their later passes run
-  on one or two cores, so the first route serves only the round's
-  extraction. Fewer routes, not incremental ones, would shorten the run.
+- `make signoff` from a clean checkout takes 19,420 s (5 h 24 min, run 27,
+  on a faster machine) against the 5 hours asked, and about 14 hours on a
+  machine of 15 cores at 2.0 GHz (runs 30 and 31: the partition 6,107 s and
+  8,649 s, the top's global route 2,159 s and 2,870 s), so such a run ends
+  inside one working session only if its build folder is kept. The top's
+  three detailed routes take 10,439 s of run 27: the router routes only the
+  nets without wires, but each route in a new session works every tile of
+  the layout in its first three passes at about the cost of a full first
+  pass, and reading a routed database back left 499 markers after the first
+  pass for 28 unwired nets of the partition (route probes,
+  runs/clean_signoff_5.rst); their later passes run on one or two cores, so
+  the first route serves only the round's extraction. Fewer routes, not
+  incremental ones, would shorten the run.
 - A GDS stream carries its write time, so GDS checksums (the hand-off
   manifest) change with every stream; `strmcmp` finds run 27's GDS of both
   levels equal to run 26's.
-- The AXI margins against the `core_clk` mean, the port skew of the
-  `axi_clk` registers against it, and the four-state check on the final
-  netlists wait for run 31's top (runs/clean_signoff_5.rst), which had
-  passed its global route as runs 29 and 30 had: no overflow, setup 0.0 ps and
-  hold +10.3 ps on the route's estimates, the AXI outputs +13.3 ps (setup, SS)
-  and the AXI inputs +10.7 ps (hold, FF) from the `core_clk` mean. The clock
-  tree is held dont_touch through the repairs, and the flow's sessions
-  estimate parasitics before they read the port delays, so that the flow
-  counts the ports from the same mean as sign-off.
 - `handoff/manifest.txt` lists the package of run 27. The interface,
   integration and hand-off notes and the functional SDC have changed since,
   and `make handoff` rewrites the manifest from the databases of a top
   built under the current constraints once one exists.
-- `make signoff` on a machine of 15 cores at 2.0 GHz: the partition took
-  6,107 s and the top's global route 2,159 s in run 30 (run 27, on a faster
-  machine: 2,748 s and 1,092 s), so a whole run is expected to take about
-  14 hours there; run 31 took 8,649 s for the partition (its ECO stage beside
-  the route probes) and 2,870 s for the top's global route. Such a run does
-  not end inside one working session unless its build folder is kept.
-- The worst slew pin of run 26 is 0.45 ps under the limit (`place15610/A`,
-  319.5 ps at SS), and the port skew 46.0 ps against 50.
 - The scan links from one bank straight to another have no top buffer and
   reach the next bank's `scan_in` with up to 990 ps at SS; sign-off holds
   bank pins to no limit (doc/handoff.rst, scan chains).
@@ -133,7 +131,7 @@ listed besides:
   `fill_allocate` without their resets (the sweep and beat 0 set them again
   before any use); two protection clock-gate enables stuck on (the flops then
   reload their own value). The clock mux's test select and a sample tag bit
-  are now caught by `test=reset` and `test=sampler_light`.
+  are caught by `test=reset` and `test=sampler_light`.
 - In `scan_mode` a read of a core_clk register such as `STATUS` at the full
   core rate returns stale data, because its read mux keeps the divided clock's
   phase. The interface defines AXI use only through `axi_aclken` in the
@@ -187,7 +185,7 @@ its routed cell area at 53%, and the top die is 470.016 x 391.680 um.
 | `sdc/` | constraints by level and mode, and the partition's port budget (`sdc/l1_bank_budget.tcl`) |
 | `flow/` | the Tcl flow library (`flow/lib/`) and per-block setup, floorplan, power grid, clock and ECO files |
 | `signoff/` | sign-off configurations, the locked limits and `signoff/pending` |
-| `scripts/` | the project's own checks (reset four-state run, `axi_aclken` phase proof, Vt share, latency figures, scan shift, flat timing, floorplan), a placement density report, an AXI margin and clock mean report for any top stage (`axi_margins.tcl`), a probe of a new session's detailed route on a routed block (`route_probe.tcl`), and the hand-off generators (`scripts/handoff/`: pin order, budget table, netlists, SPEF, manifest, gate-level latency run and table) |
+| `scripts/` | the project's own checks (reset four-state run, `axi_aclken` phase proof, Vt share, latency figures, scan shift, flat timing, floorplan), four reports run by hand, outside the build and CI (a placement density report, `placement_density.tcl`; the supply rails that the straps leave long stretches of, `rail_straps.tcl`; an AXI margin and clock mean report for any top stage, `axi_margins.tcl`; a probe of a new session's detailed route on a routed block, `route_probe.tcl`; each ran as it stands at commit ce6affd, in run 31 or 32, whose records give what they read), and the hand-off generators (`scripts/handoff/`: pin order, budget table, netlists, SPEF, manifest, gate-level latency run and table) |
 | `doc/` | specification (`plan.rst`, `interface.rst`), review table, models note, integration and hand-off notes, release note (`release.rst`) |
 | `runs/` | run table, run records and layout pictures |
 | `formal/` | the proof that `axi_aclken` is high exactly in the cycles that end on an `axi_clk` rising edge |
