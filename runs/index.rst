@@ -366,12 +366,13 @@ standard-cell area without macros and taps.
    * - 32
      - both
      - ``make signoff`` on a clean checkout of the same flow, empty build
-       folder: partition clock tree at
-       this record
-     - not run
-     - not run
-     - not run
-     - not run
+       folder: partition rebuilt byte for byte, SIGNOFF PASS; top through its
+       global route with the figures of runs 29 to 31, first detailed route
+       in its second pass at this record
+     - 0.0 (global route, repaired; AXI output +13.3)
+     - 0
+     - +10.3 (global route, repaired; AXI input +10.7)
+     - 0
      - not run
      - not run
      - `make signoff, sixth run <clean_signoff_6.rst>`_

@@ -11,7 +11,7 @@ Sign-off state at this commit: the partition `l1_bank` is signed off, and
 the top `tillite_l1` is not. The partition's whole sign-off run and its
 release run (`signoff run --release`) end in SIGNOFF PASS (bank runs 5 and 6),
 and `make signoff` from a clean checkout rebuilds it byte for byte (runs 27
-to 31). The top's constraints count the AXI4-Lite ports from the `core_clk`
+to 32). The top's constraints count the AXI4-Lite ports from the `core_clk`
 mean (commit a8a4605), and no top built under them has been detail-routed or
 judged by a sign-off run: `make signoff` takes about 14 hours on a machine of
 15 cores at 2.0 GHz, longer than a working session. Runs 29 to 31 stopped in
@@ -60,7 +60,7 @@ stays open until a routed top is signed off.
 | port skew and clock slew, top | 46.0 ps at SS against 50 (0 of 3,136 port registers over); clock pin slew 53.4 ps at TT against 60. Under the current constraints, estimates only: the `axi_clk` registers 14.8 ps (SS) and 18.5 ps (FF) after the `core_clk` mean | run 26, sign-off; run 31, global route | met by run 26; open under the current constraints |
 | slew and capacitance, top | 0 pins over 320 ps at every corner, worst `place15610/A` at 319.5 ps at SS | run 26, sign-off | met by run 26; open under the current constraints |
 | flat timing across both levels | setup +4 ps at SS, hold +4 ps at FF and +23 ps at SS; every loaded driver annotated | `scripts/flat_timing`, run 26 with bank run 6 | met by run 26; open under the current constraints |
-| scan shift through every chain on the final netlists | top: 8 chains of 2,911 to 2,916 flops, clean; partition: 8 chains, clean | `scripts/scan_shift`, run 26 with bank run 6; bank run 5, again in runs 30 and 31 | met for the partition; the top met by run 26; open under the current constraints |
+| scan shift through every chain on the final netlists | top: 8 chains of 2,911 to 2,916 flops, clean; partition: 8 chains, clean | `scripts/scan_shift`, run 26 with bank run 6; bank run 5, again in runs 30 to 32 | met for the partition; the top met by run 26; open under the current constraints |
 | no control output unknown after reset (four-state) | 0 unknown in each of three reset sequences, on the RTL and both synthesized netlists of commit a8a4605; not yet run on final netlists | `scripts/reset_xcheck`, runs/axi_reference.rst | met on RTL and synthesized netlists; final netlists open |
 | partition utilization 53% | 53.0% routed, spare cells counted | bank run 5 | met |
 | plain channels at most 12 um | 11.544 um and 11.520 um | top floorplan, top route 4 (the floorplan of run 26) | met |
@@ -70,7 +70,7 @@ stays open until a routed top is signed off.
 | about 95,000 cells (20,000 a partition, 15,000 top) | 15,598 a partition and 29,173 top synthesized; 19,845 a partition and 45,225 top placed (124,605) | sign-off figures synth_cells, bank run 5; `scripts/vt_share`, run 26 | recorded, not padded |
 | DRC and LVS, partition | pass | bank runs 5 and 6 | met |
 | DRC and LVS, top | pass; routing check clean | run 26, sign-off | met by run 26; open under the current constraints |
-| both levels sign off flat | partition: SIGNOFF PASS and release run SIGNOFF PASS, and SIGNOFF PASS with 28 checks again from clean checkouts; top: SIGNOFF PASS with 30 checks and release run SIGNOFF PASS under the earlier constraints, no sign-off run under the current ones | bank run 6 and bank release run, runs 28, 30 and 31; run 26 | met for the partition; the top met by run 26; open under the current constraints |
+| both levels sign off flat | partition: SIGNOFF PASS and release run SIGNOFF PASS, and SIGNOFF PASS with 28 checks again from clean checkouts; top: SIGNOFF PASS with 30 checks and release run SIGNOFF PASS under the earlier constraints, no sign-off run under the current ones | bank run 6 and bank release run, runs 28, 30, 31 and 32; run 26 | met for the partition; the top met by run 26; open under the current constraints |
 
 ## Open items
 
