@@ -20,8 +20,9 @@ ci_function_bank:
 	signoff run signoff/l1_bank.toml -j $(CI_CORES) --only $(CI_FUNCTION) --out $(CI_OUT)/l1_bank
 
 # The partition through placement, its floorplan check and early run, then the
-# top's synthesis and early run, then the bad inputs of the own checks, and
-# the four-state reset check (RTL and synthesized netlists) and the phase proof.
+# top's synthesis and early run, then the bad inputs of the own checks, the
+# flow cases, the four-state reset check (RTL and synthesized netlists) and
+# the phase proof.
 ci_levels:
 	$(MAKE) --no-print-directory ci_flow
 	$(MAKE) --no-print-directory ci_early_top
@@ -32,6 +33,7 @@ ci_early_top: top_synth
 
 ci_own_checks:
 	scripts/test_checks
+	scripts/test_flow_cases
 	scripts/reset_xcheck
 	scripts/aclken_phase
 

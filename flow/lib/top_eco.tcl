@@ -113,6 +113,9 @@ if {$part ne "route"} {
 }
 
 # EARLIER HOLD CELLS
+# The delay cells of an earlier hold session are dont_touch here, so that no
+# repair resizes or removes them; the hold part lifts the mark while the
+# resizer repairs hold (flow/lib/hold_repair.tcl).
 set held [lsearch -all -inline -glob [lmap inst [$top_block getInsts] {$inst getName}] eco_hold*]
 if {[llength $held] > 0} {
   set_dont_touch [get_cells $held]
@@ -798,7 +801,8 @@ set hold_margin 12.0
 if {$part eq "hold"} {
   set_false_path -hold -to [all_outputs]
   unset_dont_use [get_lib_cells $hold_buffer_cells]
-  repair_timing -hold -hold_margin $hold_margin
+  source flow/lib/hold_repair.tcl
+  repair_hold_beside_held_cells $hold_margin $held
   estimate_parasitics -placement
   read_parasitics
   source flow/lib/hold_cells.tcl

@@ -1,0 +1,79 @@
+# Flow case: hold repair with a held (dont_touch) delay cell as the only
+# failing load of a net. The four cells sit in one row 2 um apart, the clock
+# is ideal at 1 ns at FF, and the hold margin of 100 ps puts the capture
+# register (48.9 ps of hold slack) under it.
+# HOLD_CASE_MODE=resizer runs the resizer's repair_timing -hold with the cell
+# held, as the ECO round's hold part did before flow/lib/hold_repair.tcl;
+# HOLD_CASE_MODE=flow runs repair_hold_beside_held_cells, as the hold part
+# does now, and prints MISS for each of its promises that fails.
+if {![info exists ::env(FLOW_HOME)]} {
+  set ::env(FLOW_HOME) /opt/orfs/flow
+}
+source flow/lib/platform.tcl
+source flow/lib/hold_repair.tcl
+set mode $::env(HOLD_CASE_MODE)
+set hold_margin 100.0
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach file [cell_liberty FF {R}] {
+  read_liberty $file
+}
+read_verilog tests/cases/hold_repair_held_cell.v
+link_design hold_case
+initialize_floorplan -die_area {0 0 20 20} -core_area {2 2 18 18} -site $site_name
+set block [ord::get_db_block]
+set x 3.0
+foreach name {launch drive eco_hold_held capture} {
+  set inst [$block findInst $name]
+  $inst setLocation [expr {round($x * 1000)}] 2160
+  $inst setPlacementStatus PLACED
+  set x [expr {$x + 2.0}]
+}
+source $platform_dir/setRC.tcl
+create_clock -name clk -period 1000 [get_ports clk]
+estimate_parasitics -placement
+set held {eco_hold_held}
+set_dont_touch [get_cells $held]
+set before [get_property [find_timing_paths -path_delay min -to capture/D] slack]
+puts [format "case: hold slack %.1f ps at capture/D before the repair, margin %.1f ps" $before $hold_margin]
+if {$before >= $hold_margin} {
+  puts "MISS the case plants no failing path"
+  exit 1
+}
+set cells_before [llength [$block getInsts]]
+if {$mode eq "resizer"} {
+  repair_timing -hold -hold_margin $hold_margin
+} elseif {$mode eq "flow"} {
+  repair_hold_beside_held_cells $hold_margin $held
+} else {
+  puts "MISS no mode $mode"
+  exit 1
+}
+set misses 0
+set after [get_property [find_timing_paths -path_delay min -to capture/D] slack]
+set added [expr {[llength [$block getInsts]] - $cells_before}]
+puts [format "case: hold slack %.1f ps at capture/D after the repair, %d cells added" $after $added]
+if {$after < $hold_margin} {
+  puts [format "MISS hold slack %.1f ps is under the margin" $after]
+  incr misses
+}
+set cell [$block findInst eco_hold_held]
+if {$cell eq "NULL"} {
+  puts "MISS the held cell is gone"
+  incr misses
+} else {
+  if {![$cell isDoNotTouch]} {
+    puts "MISS the held cell is no longer dont_touch"
+    incr misses
+  }
+  if {[[$cell getMaster] getName] ne "BUFx2_ASAP7_75t_R"} {
+    puts "MISS the held cell is now [[$cell getMaster] getName]"
+    incr misses
+  }
+}
+if {$misses > 0} {
+  exit 1
+}
+puts "case: PASS"
