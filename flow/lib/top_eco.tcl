@@ -114,8 +114,10 @@ if {$part ne "route"} {
 
 # EARLIER HOLD CELLS
 # The delay cells of an earlier hold session are dont_touch here, so that no
-# repair resizes or removes them; the hold part lifts the mark while the
-# resizer repairs hold (flow/lib/hold_repair.tcl).
+# repair resizes or removes them; the hold repair and the slew part's
+# repeaters, which may put a cell in front of one, run with the mark lifted
+# (flow/lib/held_cells.tcl).
+source flow/lib/held_cells.tcl
 set held [lsearch -all -inline -glob [lmap inst [$top_block getInsts] {$inst getName}] eco_hold*]
 if {[llength $held] > 0} {
   set_dont_touch [get_cells $held]
@@ -494,8 +496,10 @@ if {$part eq "slew"} {
           }
         }
         if {[llength $far] > 0} {
-          insert_buffer -buffer_cell $repeater_cell -load_pins $far -location [eco_location $mx $my] \
-            -buffer_name eco_slew_repeater -net_name eco_slew_repeater_net
+          beside_held_cells $held {
+            insert_buffer -buffer_cell $repeater_cell -load_pins $far -location [eco_location $mx $my] \
+              -buffer_name eco_slew_repeater -net_name eco_slew_repeater_net
+          }
           dict incr counts repeater
           lappend notes "repeater at ([format %.1f [dbu_to_um $mx]], [format %.1f [dbu_to_um $my]])\
             on a run of [format %.1f [dbu_to_um $length]] um, [llength $far] of [llength $loads] loads behind it"
@@ -801,8 +805,9 @@ set hold_margin 12.0
 if {$part eq "hold"} {
   set_false_path -hold -to [all_outputs]
   unset_dont_use [get_lib_cells $hold_buffer_cells]
-  source flow/lib/hold_repair.tcl
-  repair_hold_beside_held_cells $hold_margin $held
+  beside_held_cells $held {
+    repair_timing -hold -hold_margin $hold_margin
+  }
   estimate_parasitics -placement
   read_parasitics
   source flow/lib/hold_cells.tcl

@@ -187,7 +187,7 @@ $(eval $(call vt_session,vt_hold,fast,5_3_vt,5_4_vt))
 # the rest, and hold in the functional and the shift mode. The edit sessions
 # leave the nets that they change without wires, and one detailed route
 # routes them all; a late slew session and a second route follow (below).
-ECO_INPUTS := flow/lib/top_eco.tcl flow/lib/hold_cells.tcl flow/lib/hold_repair.tcl flow/$(TOP)/route.tcl flow/$(TOP)/port_skew.tcl $(TOP_CORNERS) \
+ECO_INPUTS := flow/lib/top_eco.tcl flow/lib/hold_cells.tcl flow/lib/held_cells.tcl flow/$(TOP)/route.tcl flow/$(TOP)/port_skew.tcl $(TOP_CORNERS) \
 	$(TOP_CONSTRAINTS) $(SHIFT_SDC)
 ECO_ENV := $(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) ECO_SPEF=5_3_vt
 

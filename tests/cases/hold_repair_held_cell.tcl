@@ -1,16 +1,18 @@
-# Flow case: hold repair with a held (dont_touch) delay cell as the only
-# failing load of a net. The four cells sit in one row 2 um apart, the clock
-# is ideal at 1 ns at FF, and the hold margin of 100 ps puts the capture
-# register (48.9 ps of hold slack) under it.
-# HOLD_CASE_MODE=resizer runs the resizer's repair_timing -hold with the cell
-# held, as the ECO round's hold part did before flow/lib/hold_repair.tcl;
-# HOLD_CASE_MODE=flow runs repair_hold_beside_held_cells, as the hold part
-# does now, and prints MISS for each of its promises that fails.
+# Flow case for flow/lib/held_cells.tcl: edits of the resizer in front of a
+# held (dont_touch) delay cell that is the only load of a net. The four cells
+# sit in one row 2 um apart, the clock is ideal at 1 ns at FF, and the hold
+# margin of 100 ps puts the capture register (48.9 ps of hold slack) under it.
+# HOLD_CASE_MODE selects what runs with the cell held:
+#   repair  the resizer's repair_timing -hold alone;
+#   insert  the resizer's insert_buffer -load_pins alone, a repeater in front
+#           of the held cell's input;
+#   flow    both, each inside beside_held_cells as the ECO round runs them,
+#           with a MISS line for each promise of the procedure that fails.
 if {![info exists ::env(FLOW_HOME)]} {
   set ::env(FLOW_HOME) /opt/orfs/flow
 }
 source flow/lib/platform.tcl
-source flow/lib/hold_repair.tcl
+source flow/lib/held_cells.tcl
 set mode $::env(HOLD_CASE_MODE)
 set hold_margin 100.0
 read_lef $tech_lef
@@ -43,10 +45,21 @@ if {$before >= $hold_margin} {
   exit 1
 }
 set cells_before [llength [$block getInsts]]
-if {$mode eq "resizer"} {
+proc insert_repeater {} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins eco_hold_held/A] \
+    -location {8.0 2.2} -buffer_name case_repeater -net_name case_repeater_net
+}
+if {$mode eq "repair"} {
   repair_timing -hold -hold_margin $hold_margin
+} elseif {$mode eq "insert"} {
+  insert_repeater
 } elseif {$mode eq "flow"} {
-  repair_hold_beside_held_cells $hold_margin $held
+  beside_held_cells $held {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  set repeater [beside_held_cells $held {
+    insert_repeater
+  }]
 } else {
   puts "MISS no mode $mode"
   exit 1
@@ -54,7 +67,7 @@ if {$mode eq "resizer"} {
 set misses 0
 set after [get_property [find_timing_paths -path_delay min -to capture/D] slack]
 set added [expr {[llength [$block getInsts]] - $cells_before}]
-puts [format "case: hold slack %.1f ps at capture/D after the repair, %d cells added" $after $added]
+puts [format "case: hold slack %.1f ps at capture/D after the edits, %d cells added" $after $added]
 if {$after < $hold_margin} {
   puts [format "MISS hold slack %.1f ps is under the margin" $after]
   incr misses
@@ -70,6 +83,12 @@ if {$cell eq "NULL"} {
   }
   if {[[$cell getMaster] getName] ne "BUFx2_ASAP7_75t_R"} {
     puts "MISS the held cell is now [[$cell getMaster] getName]"
+    incr misses
+  }
+  set input_net [[$cell findITerm A] getNet]
+  set repeater_net [[[$block findInst [get_full_name $repeater]] findITerm Y] getNet]
+  if {$input_net ne $repeater_net} {
+    puts "MISS the repeater does not drive the held cell's input"
     incr misses
   }
 }

@@ -1,4 +1,4 @@
-// Flow case for flow/lib/hold_repair.tcl: a register pair whose only path
+// Flow case for flow/lib/held_cells.tcl: a register pair whose only path
 // runs through a delay cell of an earlier hold session (eco_hold_held), so
 // that the cell's input is the only load of the net of `drive`.
 module hold_case (clk, d, q);
