@@ -1,5 +1,5 @@
-make signoff, sixth run: the same flow from an empty build folder (in progress)
-===============================================================================
+make signoff, sixth run: the same flow from an empty build folder (stopped)
+===========================================================================
 
 ``make signoff`` on a fresh clone of commit ce6affd, with ``build`` linked to
 an empty folder on a machine of 15 cores (Xeon at 2.0 GHz) and 47 GB,
@@ -9,7 +9,7 @@ started at 2026-12-30 19:48:31 UTC. The flow's inputs are those of commit
 of run 31 was not kept, so this run starts from nothing. This record holds
 what the run had done when the commit that adds it was made; the whole run
 takes about 14 hours on this machine, more than the session that started
-it.
+it, which ended it (End of the run, below).
 
 Partition
 ---------
@@ -115,14 +115,17 @@ violations at 00:57 UTC (14,361 at 60%, run 29's reading), when this record
 was written. The router thus repeats its counts exactly at twelve threads
 on this machine.
 
-Not run yet
------------
+End of the run
+--------------
 
-The rest of the top's first detailed route, its threshold-voltage stages,
-ECO round, second and late routes, fill, GDS, its whole sign-off run, and the
-own checks that ``make signoff`` runs after the top's flow (flat timing,
-scan shift at the top, gate-level latency, four-state check on the final
-netlists, ``axi_aclken`` phase, Vt share, latency table). At run 30's stage
-times these take about thirteen hours on this machine from the start of the
-first route, so the run cannot end in the session that started it; each
-stays in ``signoff/pending``.
+The last reading of the top's first detailed route, at 00:57 UTC, had its
+second pass 70% done with 11,802 violations. The stop of the session that
+started the run ended it, and its build folder was not kept, so nothing of
+it remains. Not run: the rest of the top's first detailed route, its
+threshold-voltage stages, ECO round, second and late routes, fill, GDS, its
+whole sign-off run, and the own checks that ``make signoff`` runs after the
+top's flow (flat timing, scan shift at the top, gate-level latency,
+four-state check on the final netlists, ``axi_aclken`` phase, Vt share,
+latency table); each stays in ``signoff/pending``. Run 33
+(`clean_signoff_7.rst <clean_signoff_7.rst>`_) starts again from an empty
+build folder.

@@ -367,8 +367,8 @@ standard-cell area without macros and taps.
      - both
      - ``make signoff`` on a clean checkout of the same flow, empty build
        folder: partition rebuilt byte for byte, SIGNOFF PASS; top through its
-       global route with the figures of runs 29 to 31, first detailed route
-       in its second pass at this record
+       global route with the figures of runs 29 to 31, stopped in its first
+       detailed route (pass 1)
      - 0.0 (global route, repaired; AXI output +13.3)
      - 0
      - +10.3 (global route, repaired; AXI input +10.7)

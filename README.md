@@ -12,12 +12,15 @@ the top `tillite_l1` is not. The partition's whole sign-off run and its
 release run (`signoff run --release`) end in SIGNOFF PASS (bank runs 5 and 6),
 and `make signoff` from a clean checkout rebuilds it byte for byte (runs 27
 to 32). The top's constraints count the AXI4-Lite ports from the `core_clk`
-mean (commit a8a4605), and no top built under them has been detail-routed or
-judged by a sign-off run: `make signoff` takes about 14 hours on a machine of
-15 cores at 2.0 GHz, longer than a working session. Runs 29 to 31 stopped in
-the top's first detailed route when their sessions ended, with their build
-folders lost, and run 32, started in the session of this commit, cannot reach
-the top's sign-off run within it (runs/index.rst). Each check that is open for that reason stands in
+mean (commit a8a4605), and no top built under them has been judged by a
+sign-off run; none of the runs recorded here took such a top past its first
+detailed route: `make signoff` takes about 14 hours on a machine of 15 cores
+at 2.0 GHz, longer than a working session. Runs 29 to 32 stopped in the top's
+first detailed route when their sessions ended, with their build folders
+lost, and run 33, started in the session of this commit, cannot reach the
+top's sign-off run within it (runs/index.rst). The ECO round's edits in front
+of the hold sessions' delay cells (`flow/lib/held_cells.tcl`) are tested on
+the flow case `hold_repair_held_cell` in CI, not yet on the top. Each check that is open for that reason stands in
 `signoff/pending` with its best figure. The last finished top layout is
 run 26 (flow of commit 0ea7c75, runs/tillite_l1_single_round_2.rst): SIGNOFF
 PASS with 30 checks and its release run in SIGNOFF PASS, judged under the
@@ -41,8 +44,11 @@ the bench of commit ce9e478, and the bank release run (commit 3d6b5bb) judges
 it with the release bars. Run 26 is the top of commit 0ea7c75's flow
 (runs/tillite_l1_single_round_2.rst): the first route of top route 4, one ECO
 round, a late slew session and a second route, signed off by its whole
-sign-off run, which ran without `--record`, so that `runs/signoff.csv` keeps
-release 1.0's figures. Release 1.0's top figures (top route 4 after its fourth
+sign-off run. Run 27's `make signoff` rebuilt that layout byte for byte and
+recorded its figures (setup +4.4 ps, hold +3.5 ps, 7,294.69 um2 of cells) in
+`runs/signoff.csv`, which therefore holds the top's figures under the
+earlier constraints; `make signoff` records them anew with each top sign-off
+run. Release 1.0's top figures (top route 4 after its fourth
 ECO round) are in `doc/release.rst`. Every top figure measured on a routed
 layout comes from run 26, made under the earlier constraints (AXI4-Lite
 ports from the `axi_clk` mean); under the current ones, run 31's global
@@ -185,11 +191,11 @@ its routed cell area at 53%, and the top die is 470.016 x 391.680 um.
 | `sdc/` | constraints by level and mode, and the partition's port budget (`sdc/l1_bank_budget.tcl`) |
 | `flow/` | the Tcl flow library (`flow/lib/`) and per-block setup, floorplan, power grid, clock and ECO files |
 | `signoff/` | sign-off configurations, the locked limits and `signoff/pending` |
-| `scripts/` | the project's own checks (reset four-state run, `axi_aclken` phase proof, Vt share, latency figures, scan shift, flat timing, floorplan), four reports run by hand, outside the build and CI (a placement density report, `placement_density.tcl`; the supply rails that the straps leave long stretches of, `rail_straps.tcl`; an AXI margin and clock mean report for any top stage, `axi_margins.tcl`; a probe of a new session's detailed route on a routed block, `route_probe.tcl`; each ran as it stands at commit ce6affd, in run 31 or 32, whose records give what they read), and the hand-off generators (`scripts/handoff/`: pin order, budget table, netlists, SPEF, manifest, gate-level latency run and table) |
+| `scripts/` | the project's own checks (reset four-state run, `axi_aclken` phase proof, Vt share, latency figures, scan shift, flat timing, floorplan), the runners of the own checks' bad inputs (`test_checks`) and of the flow cases (`test_flow_cases`), four reports run by hand, outside the build and CI (a placement density report, `placement_density.tcl`; the supply rails that the straps leave long stretches of, `rail_straps.tcl`; an AXI margin and clock mean report for any top stage, `axi_margins.tcl`; a probe of a new session's detailed route on a routed block, `route_probe.tcl`; each ran as it stands at commit ce6affd, in run 31 or 32, whose records give what they read), and the hand-off generators (`scripts/handoff/`: pin order, budget table, netlists, SPEF, manifest, gate-level latency run and table) |
 | `doc/` | specification (`plan.rst`, `interface.rst`), review table, models note, integration and hand-off notes, release note (`release.rst`) |
 | `runs/` | run table, run records and layout pictures |
 | `formal/` | the proof that `axi_aclken` is high exactly in the cycles that end on an `axi_clk` rising edge |
-| `tests/cases/` | bad inputs that each own check must reject |
+| `tests/cases/` | bad inputs that each own check must reject, and the flow cases: small designs on which a piece of the flow runs once as the flow runs it, which must pass, and once with the resizer's own command, which must fail as the top did (`hold_repair_held_cell`) |
 
 ## Building and testing
 
@@ -201,7 +207,7 @@ It checks the lock, runs the bench, design rules and mutants of both levels,
 takes `l1_bank` through placement (failing on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), runs
 `signoff run --early` on both levels, the floorplan and scan target check, the
-own checks' bad inputs, the four-state reset check on the RTL and both
+own checks' bad inputs, the flow cases, the four-state reset check on the RTL and both
 synthesized netlists, and the `axi_aclken` phase proof. `make signoff` rebuilds every level and runs the whole
 sign-off of both levels and the own checks: the partition's sign-off, reports
 and scan shift beside the top's flow, and the top's scan shift and gate-level
