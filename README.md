@@ -117,6 +117,13 @@ pending row. What is open or listed besides:
   clock-gate `when` condition, as sign-off does (with it the flow picked
   another port-delay reference pin: +11.2 ps against sign-off's -1.0 ps in
   the shift mode); the stages before the round still read them with it.
+- A session of the top's ECO round stops on an edit that the resizer
+  refuses. The hold repair and the slew part's far-load repeaters run with
+  the mark lifted from the held delay cells (`flow/lib/held_cells.tcl`). The
+  hold part's delay cell in front of an endpoint pin
+  (`flow/lib/hold_cells.tcl`) is not guarded: it stops with RSZ-3017 where
+  the pin's net is dont_touch, as the net between a bank input pin and its
+  pin buffer is. It has stopped no session in the runs recorded here.
 - The routed stage's own report is not made: the sampler taps' escaped names
   reach its SPEF before the SLVT stage renames them, so the final report
   stands in.
