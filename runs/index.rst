@@ -376,6 +376,20 @@ standard-cell area without macros and taps.
      - not run
      - not run
      - `make signoff, sixth run <clean_signoff_6.rst>`_
+   * - 33
+     - both
+     - ``make signoff`` on a clean checkout of commit 7561bc3 (the flow of
+       run 29 before the ECO round's edits beside held cells), empty build
+       folder: partition rebuilt byte for byte, SIGNOFF PASS; top through its
+       global route with the figures of runs 29 to 32, first detailed route
+       in progress at this record
+     - 0.0 (global route, repaired)
+     - 0
+     - +10.3 (global route, repaired)
+     - 0
+     - not run
+     - not run
+     - `make signoff, seventh run <clean_signoff_7.rst>`_
 
 The cell counts at each synthesis and the choice of the response queue depth
 are in `cell counts <cell_counts.rst>`_.
