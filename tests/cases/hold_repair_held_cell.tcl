@@ -13,37 +13,13 @@ if {![info exists ::env(FLOW_HOME)]} {
 }
 source flow/lib/platform.tcl
 source flow/lib/held_cells.tcl
+source tests/cases/flow_case_design.tcl
 set mode $::env(HOLD_CASE_MODE)
 set hold_margin 100.0
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-foreach file [cell_liberty FF {R}] {
-  read_liberty $file
-}
-read_verilog tests/cases/hold_repair_held_cell.v
-link_design hold_case
-initialize_floorplan -die_area {0 0 20 20} -core_area {2 2 18 18} -site $site_name
-set block [ord::get_db_block]
-set x 3.0
-foreach name {launch drive eco_hold_held capture} {
-  set inst [$block findInst $name]
-  $inst setLocation [expr {round($x * 1000)}] 2160
-  $inst setPlacementStatus PLACED
-  set x [expr {$x + 2.0}]
-}
-source $platform_dir/setRC.tcl
-create_clock -name clk -period 1000 [get_ports clk]
-estimate_parasitics -placement
+set block [flow_case_design tests/cases/hold_repair_held_cell.v hold_case {launch drive eco_hold_held capture}]
 set held {eco_hold_held}
 set_dont_touch [get_cells $held]
-set before [get_property [find_timing_paths -path_delay min -to capture/D] slack]
-puts [format "case: hold slack %.1f ps at capture/D before the repair, margin %.1f ps" $before $hold_margin]
-if {$before >= $hold_margin} {
-  puts "MISS the case plants no failing path"
-  exit 1
-}
+flow_case_hold_before $hold_margin
 set cells_before [llength [$block getInsts]]
 proc insert_repeater {} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins eco_hold_held/A] \
