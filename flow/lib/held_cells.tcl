@@ -27,3 +27,22 @@ proc beside_held_cells {held body} {
   }
   return -options $options $result
 }
+
+# The pins of a list in front of which the resizer may put a cell: neither
+# the pin's net nor its cell is dont_touch, a cell named in HELD counting as
+# free, since the edit then runs inside beside_held_cells. Each pin left out
+# is reported.
+proc free_pins {pins held} {
+  set free {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[[$iterm getNet] isDoNotTouch]
+        || ([$inst isDoNotTouch] && [$inst getName] ni $held)} {
+      puts "eco: [get_full_name $pin]: on a dont_touch net or cell, left out"
+      continue
+    }
+    lappend free $pin
+  }
+  return $free
+}

@@ -117,6 +117,15 @@ if {$part ne "route"} {
 # repair resizes or removes them; the hold repair and the slew part's
 # repeaters, which may put a cell in front of one, run with the mark lifted
 # (flow/lib/held_cells.tcl).
+# DONT_TOUCH
+# The resizer stops the session on any edit of a dont_touch net or cell:
+# insert_buffer on such a net (RSZ-3003) or in front of a pin on one
+# (RSZ-3017), and replace_cell on such a cell (ODB-0368). The held nets are
+# those between a bank pin and its pin buffer; the held cells are the delay
+# cells above, the tree's buffers up to the skew part, and the spare cells.
+# Each edit below therefore leaves such a net or cell out and says so; the
+# hold part's delay cells go in front of the held net's driver instead
+# (flow/lib/hold_cells.tcl).
 source flow/lib/held_cells.tcl
 set held [lsearch -all -inline -glob [lmap inst [$top_block getInsts] {$inst getName}] eco_hold*]
 if {[llength $held] > 0} {
@@ -310,6 +319,7 @@ proc on_bank {pin} {
 # too.
 proc slew_nets {limit} {
   set pins [slew_violators $limit]
+  set held_nets {}
   puts "eco: [llength $pins] pins over $limit ps"
   set nets {}
   foreach name $pins {
@@ -320,10 +330,17 @@ proc slew_nets {limit} {
     set net [get_nets -of_objects $pin]
     set db_net [sta::sta_to_db_net $net]
     if {$db_net ne "NULL" && ![$db_net isSpecial] && [$db_net getSigType] ne "CLOCK"} {
+      if {[$db_net isDoNotTouch]} {
+        if {![dict exists $held_nets [get_full_name $net]]} {
+          puts "eco: [get_full_name $net]: dont_touch, left alone"
+        }
+        dict set held_nets [get_full_name $net] 1
+        continue
+      }
       dict set nets [get_full_name $net] $db_net
     }
   }
-  puts "eco: [dict size $nets] nets"
+  puts "eco: [dict size $nets] nets, [dict size $held_nets] dont_touch nets left alone"
   return $nets
 }
 
@@ -393,7 +410,8 @@ if {$part eq "slew"} {
         set worst [expr {max($worst, [get_property [lindex $entry 2] slew_max])}]
       }
       if {$worst > $slew_limit && [regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master -> tag]
-          && ![string match BUFx12f_* $master] && [$inst getPlacementStatus] eq "PLACED"} {
+          && ![string match BUFx12f_* $master] && [$inst getPlacementStatus] eq "PLACED"
+          && ![$inst isDoNotTouch]} {
         replace_cell [get_cells [$inst getName]] BUFx12f_ASAP7_75t_$tag
         dict set moved [$inst getName] 1
         puts [format "eco: %s: its wire runs over a bank, %.1f ps at a load; driver %s from %s to BUFx12f" \
@@ -458,7 +476,8 @@ if {$part eq "slew"} {
       # no tracks to spare.
       set inst [[sta::sta_to_db_pin $driver_pin] getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV)} $master] && [$inst getPlacementStatus] eq "PLACED"} {
+      if {[regexp {^(BUF|INV)} $master] && [$inst getPlacementStatus] eq "PLACED"
+          && ![$inst isDoNotTouch]} {
         set sx 0
         set sy 0
         foreach entry $loads {
@@ -495,6 +514,8 @@ if {$part eq "slew"} {
             lappend far $pin
           }
         }
+        set beyond_middle [llength $far]
+        set far [free_pins $far $held]
         if {[llength $far] > 0} {
           beside_held_cells $held {
             insert_buffer -buffer_cell $repeater_cell -load_pins $far -location [eco_location $mx $my] \
@@ -503,6 +524,8 @@ if {$part eq "slew"} {
           dict incr counts repeater
           lappend notes "repeater at ([format %.1f [dbu_to_um $mx]], [format %.1f [dbu_to_um $my]])\
             on a run of [format %.1f [dbu_to_um $length]] um, [llength $far] of [llength $loads] loads behind it"
+        } elseif {$beyond_middle > 0} {
+          lappend notes "no load beyond the middle of its longest run may take a repeater"
         } else {
           lappend notes "no load beyond the middle of its longest run"
         }
@@ -535,7 +558,7 @@ if {$part eq "slew"} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]
+        if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] || [$inst isDoNotTouch]
             || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
           continue
         }
@@ -662,7 +685,7 @@ proc wire_distances {edges start} {
 
 if {$part eq "path"} {
   set nets [slew_nets [expr {$slew_limit * $slew_share}]]
-  set counts {repeater 0 over_bank 0 bank_pin 0 wide 0 short 0 unread 0}
+  set counts {repeater 0 over_bank 0 bank_pin 0 wide 0 short 0 unread 0 held 0}
   dict for {name db_net} $nets {
     lassign [net_pins [get_nets $name]] driver loads
     if {[llength $driver] == 0 || [llength $loads] == 0} {
@@ -749,6 +772,12 @@ if {$part eq "path"} {
         lappend behind $pin
       }
     }
+    set behind [free_pins $behind $held]
+    if {[llength $behind] == 0} {
+      puts "eco: $name: no load behind its middle may take a repeater, left alone"
+      dict incr counts held
+      continue
+    }
     insert_buffer -buffer_cell $repeater_cell -load_pins $behind -location [eco_location $mx $my] \
       -buffer_name eco_path_repeater -net_name eco_path_repeater_net
     dict incr counts repeater
@@ -811,9 +840,9 @@ if {$part eq "hold"} {
   estimate_parasitics -placement
   read_parasitics
   source flow/lib/hold_cells.tcl
-  lassign [insert_hold_delay_cells $hold_margin] delay_cells
+  lassign [insert_hold_delay_cells $hold_margin] delay_cells kept_for_setup no_pin
   set_dont_use [get_lib_cells $hold_buffer_cells]
-  puts "eco: $delay_cells delay cells for hold"
+  puts "eco: $delay_cells delay cells for hold, $no_pin endpoints with no pin that may take one"
 
   # OUTPUT HOLD
   # The AXI outputs that leave core_clk flops (the gates of the register
@@ -856,7 +885,11 @@ if {$part eq "hold"} {
       puts "eco: $port: no buffer drives it, left alone"
       continue
     }
-    set load_pin [get_pins "[$driver getName]/A"]
+    set load_pin [free_pins [get_pins "[$driver getName]/A"] {}]
+    if {[llength $load_pin] == 0} {
+      puts "eco: $port: its buffer's input is on a dont_touch net or cell, left alone"
+      continue
+    }
     for {set count 0} {$count < 3} {incr count} {
       set slack [get_property [find_timing_paths -path_delay min -to [get_ports $port]] slack]
       if {$slack >= $output_target} {

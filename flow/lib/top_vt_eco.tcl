@@ -6,7 +6,9 @@ set swap_list $build_dir/$target.swaps
 
 # THRESHOLD-VOLTAGE ECO
 # A routed layout's setup misses are mended by giving the cells on each
-# failing path their SLVT flavour. The flavours of a cell share one outline
+# failing path their SLVT flavour. A dont_touch cell (a held delay cell of
+# the ECO round, a tree buffer) keeps its flavour, since replace_cell stops
+# the session on one (ODB-0368). The flavours of a cell share one outline
 # and one set of pin shapes, so no cell moves and no wire changes: the SPEF
 # of the routed stage stays valid, and only the GDS is written again. The slow
 # session swaps; the fast one, in a session of its own for the divided
@@ -112,7 +114,8 @@ proc port_slack {port min_max} {
 proc output_path_cells {port} {
   set names {}
   foreach name [path_instances [find_timing_paths -path_delay max -to [get_ports $port]]] {
-    if {[flavour [[[[ord::get_db_block] findInst $name] getMaster] getName] SL] ne ""} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {[flavour [[$inst getMaster] getName] SL] ne "" && ![$inst isDoNotTouch]} {
       lappend names $name
     }
   }
@@ -155,7 +158,7 @@ if {$corner eq "slow"} {
         set inst [$top_block findInst $name]
         set master [[$inst getMaster] getName]
         set fast [flavour $master SL]
-        if {$fast eq "" || $fast eq $master || [dict exists $swapped $name]} {
+        if {$fast eq "" || $fast eq $master || [dict exists $swapped $name] || [$inst isDoNotTouch]} {
           continue
         }
         replace_cell [get_cells $name] $fast
@@ -202,7 +205,8 @@ if {$corner eq "slow"} {
       foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
         set cell [get_full_name [get_cells -of_objects $driver]]
         set inst [$top_block findInst $cell]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $swapped $cell]} {
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $swapped $cell]
+            || [$inst isDoNotTouch]} {
           continue
         }
         set master [[$inst getMaster] getName]

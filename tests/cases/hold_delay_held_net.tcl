@@ -9,7 +9,9 @@
 #             line for each promise of the procedure that fails;
 #   register  the same with the driving buffer dont_touch as well, so that
 #             no pin up to the launch register may take a cell: the endpoint
-#             is reported and left, and the session goes on.
+#             is reported and left, and the session goes on;
+#   free      free_pins (flow/lib/held_cells.tcl), with which the ECO round's
+#             other edits pass such pins by, on capture/D and drive/A.
 if {![info exists ::env(FLOW_HOME)]} {
   set ::env(FLOW_HOME) /opt/orfs/flow
 }
@@ -19,6 +21,7 @@ set ::env(FLOW_BUILD) build/checks/flow_cases/hold_delay_held_net
 set ::env(FLOW_THREADS) 1
 source flow/lib/util.tcl
 source flow/lib/hold_cells.tcl
+source flow/lib/held_cells.tcl
 source tests/cases/flow_case_design.tcl
 set mode $::env(HOLD_CASE_MODE)
 set hold_margin 100.0
@@ -35,6 +38,14 @@ if {$mode eq "direct"} {
   set counts {1 0 0}
 } elseif {$mode in {flow register}} {
   set counts [insert_hold_delay_cells $hold_margin]
+} elseif {$mode eq "free"} {
+  set free [lmap pin [free_pins [get_pins {capture/D drive/A}] {}] {get_full_name $pin}]
+  if {$free ne {drive/A}} {
+    puts "MISS free_pins gives '$free' for capture/D and drive/A"
+    exit 1
+  }
+  puts "case: PASS"
+  exit 0
 } else {
   puts "MISS no mode $mode"
   exit 1
