@@ -1,5 +1,5 @@
-make signoff, seventh run: the same flow from an empty build folder (in progress)
-=================================================================================
+make signoff, seventh run: the same flow from an empty build folder (stopped)
+=============================================================================
 
 ``make signoff`` on a fresh clone of commit 7561bc3, with ``build`` linked to
 an empty folder on a machine of 15 cores (Xeon at 2.0 GHz) and 47 GB,
@@ -86,17 +86,18 @@ threads, at 18:02 UTC. Its first pass ended with 24,033 violations after
 30 and 32, and its second pass had begun when this record was written
 (19:01 UTC).
 
-Not run yet
------------
+End of the run
+--------------
 
-The rest of the top's first detailed route, its threshold-voltage stages,
-the ECO round (the first stage that the edits of commits 689c555 and aa59f56
-reach), second and late routes, fill, GDS, its whole sign-off run, and the
-own checks that ``make signoff`` runs after the top's flow (flat timing,
-scan shift at the top, gate-level latency, four-state check on the final
-netlists, ``axi_aclken`` phase, Vt share, latency table). These take about
-thirteen hours on this machine from the start of the first route, so the
-run cannot end in the session that started it; each stays in
-``signoff/pending``. Run from a checkout of the current flow on this build
-folder, ``make signoff`` would redo only the stages whose inputs changed:
-the ECO sessions and those after them.
+The last reading of the top's first detailed route, at 19:01 UTC, had its
+first pass done with 24,033 violations and its second pass begun. The stop
+of the session that started the run ended it, and its build folder was not
+kept, so nothing of it remains. Not run: the rest of the top's first
+detailed route, its threshold-voltage stages, the ECO round (the first stage
+that the edits of commits 689c555 and aa59f56 reach), second and late
+routes, fill, GDS, its whole sign-off run, and the own checks that ``make
+signoff`` runs after the top's flow (flat timing, scan shift at the top,
+gate-level latency, four-state check on the final netlists, ``axi_aclken``
+phase, Vt share, latency table); each stays in ``signoff/pending``. Run 34
+(`clean_signoff_8.rst <clean_signoff_8.rst>`_) starts again from an empty
+build folder.

@@ -381,8 +381,8 @@ standard-cell area without macros and taps.
      - ``make signoff`` on a clean checkout of commit 7561bc3 (the flow of
        run 29 before the ECO round's edits beside held cells), empty build
        folder: partition rebuilt byte for byte, SIGNOFF PASS; top through its
-       global route with the figures of runs 29 to 32, first detailed route
-       in progress at this record
+       global route with the figures of runs 29 to 32, stopped in its first
+       detailed route (pass 1)
      - 0.0 (global route, repaired)
      - 0
      - +10.3 (global route, repaired)

@@ -15,12 +15,13 @@ to 32). The top's constraints count the AXI4-Lite ports from the `core_clk`
 mean (commit a8a4605), and no top built under them has been judged by a
 sign-off run; none of the runs recorded here took such a top past its first
 detailed route: `make signoff` takes about 14 hours on a machine of 15 cores
-at 2.0 GHz, longer than a working session. Runs 29 to 32 stopped in the top's
+at 2.0 GHz, longer than a working session. Runs 29 to 33 stopped in the top's
 first detailed route when their sessions ended, with their build folders
-lost, and run 33, started in the session of this commit, cannot reach the
-top's sign-off run within it (runs/index.rst). The ECO round's edits in front
-of the hold sessions' delay cells (`flow/lib/held_cells.tcl`) are tested on
-the flow case `hold_repair_held_cell` in CI, not yet on the top. Each check that is open for that reason stands in
+lost; run 34 is the run of this commit's flow (runs/index.rst). The ECO
+round's edits beside dont_touch cells and nets (`flow/lib/held_cells.tcl`,
+`flow/lib/hold_cells.tcl`) are tested on the flow cases
+`hold_repair_held_cell` and `hold_delay_held_net` in CI, not yet on the top.
+Each check that is open for that reason stands in
 `signoff/pending` with its best figure. The last finished top layout is
 run 26 (flow of commit 0ea7c75, runs/tillite_l1_single_round_2.rst): SIGNOFF
 PASS with 30 checks and its release run in SIGNOFF PASS, judged under the
@@ -117,13 +118,16 @@ pending row. What is open or listed besides:
   clock-gate `when` condition, as sign-off does (with it the flow picked
   another port-delay reference pin: +11.2 ps against sign-off's -1.0 ps in
   the shift mode); the stages before the round still read them with it.
-- A session of the top's ECO round stops on an edit that the resizer
-  refuses. The hold repair and the slew part's far-load repeaters run with
-  the mark lifted from the held delay cells (`flow/lib/held_cells.tcl`). The
-  hold part's delay cell in front of an endpoint pin
-  (`flow/lib/hold_cells.tcl`) is not guarded: it stops with RSZ-3017 where
-  the pin's net is dont_touch, as the net between a bank input pin and its
-  pin buffer is. It has stopped no session in the runs recorded here.
+- The resizer stops a session on an edit of a dont_touch net or cell. In the
+  top's ECO round the hold repair and the far-load repeaters run with the
+  mark lifted from the held delay cells; a hold endpoint on a dont_touch net
+  (a bank input pin) takes its delay cell in front of the input of the cell
+  that drives that net; every other edit leaves dont_touch nets and cells
+  out with a report line, and the threshold-voltage sessions keep a
+  dont_touch cell's flavour. An endpoint with no pin that may take a delay
+  cell up to its launch register (the held net's driver has other loads,
+  or is dont_touch itself) is reported and stays under the margin. None of
+  this has run on a top yet.
 - The routed stage's own report is not made: the sampler taps' escaped names
   reach its SPEF before the SLVT stage renames them, so the final report
   stands in.
@@ -202,7 +206,7 @@ its routed cell area at 53%, and the top die is 470.016 x 391.680 um.
 | `doc/` | specification (`plan.rst`, `interface.rst`), review table, models note, integration and hand-off notes, release note (`release.rst`) |
 | `runs/` | run table, run records and layout pictures |
 | `formal/` | the proof that `axi_aclken` is high exactly in the cycles that end on an `axi_clk` rising edge |
-| `tests/cases/` | bad inputs that each own check must reject, and the flow cases: small designs on which a piece of the flow runs once as the flow runs it, which must pass, and once with the resizer's own command, which must fail as the top did (`hold_repair_held_cell`) |
+| `tests/cases/` | bad inputs that each own check must reject, and the flow cases: small designs on which a piece of the flow runs once as the flow runs it, which must pass, and once with the resizer's own command, which must fail as the top did or would (`hold_repair_held_cell`, `hold_delay_held_net`) |
 
 ## Building and testing
 
