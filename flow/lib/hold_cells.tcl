@@ -72,11 +72,13 @@ proc insert_hold_delay_cells {hold_margin {hold_corner ""} {setup_corner ""} {se
 # startpoint, so that the walk ends at a register), up to four cells back.
 # An empty result means no such pin.
 proc delay_cell_pin {pin points} {
-  set on_path {}
+  set on_path [dict create]
   foreach point $points {
-    lappend on_path [sta::sta_to_db_pin [get_property $point pin]]
+    set point_pin [get_property $point pin]
+    dict set on_path [sta::sta_to_db_pin $point_pin] $point_pin
   }
   set iterm [sta::sta_to_db_pin $pin]
+  set sta_pin $pin
   for {set step 0} {$step < 4 && $iterm ne "NULL"} {incr step} {
     set net [$iterm getNet]
     set inst [$iterm getInst]
@@ -84,7 +86,7 @@ proc delay_cell_pin {pin points} {
       return ""
     }
     if {![$net isDoNotTouch] && ![$inst isDoNotTouch]} {
-      return [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      return $sta_pin
     }
     if {[llength [$net getBTerms]] > 0} {
       return ""
@@ -103,8 +105,9 @@ proc delay_cell_pin {pin points} {
     }
     set next NULL
     foreach other [[$driver getInst] getITerms] {
-      if {[$other isInputSignal] && $other in $on_path} {
+      if {[$other isInputSignal] && [dict exists $on_path $other]} {
         set next $other
+        set sta_pin [dict get $on_path $other]
       }
     }
     set iterm $next
