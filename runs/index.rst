@@ -390,6 +390,20 @@ standard-cell area without macros and taps.
      - not run
      - not run
      - `make signoff, seventh run <clean_signoff_7.rst>`_
+   * - 34
+     - both
+     - ``make signoff`` on a clean checkout of commit 0de452a (the ECO
+       round's dont_touch mends), empty build folder, another machine:
+       partition rebuilt byte for byte, SIGNOFF PASS; top through its global
+       route with the figures of runs 29 to 33, first detailed route in
+       progress at this record
+     - 0.0 (global route, repaired)
+     - 0
+     - +10.3 (global route, repaired)
+     - 0
+     - not run
+     - not run
+     - `make signoff, eighth run <clean_signoff_8.rst>`_
 
 The cell counts at each synthesis and the choice of the response queue depth
 are in `cell counts <cell_counts.rst>`_.
