@@ -86,5 +86,71 @@ that they recorded::
      - 1,942 s
      - 2,559 s
 
+First detailed route
+--------------------
+
 The top's first detailed route started after the global route, on twelve
-threads, at 21:48 UTC.
+threads, at 21:48 UTC, and ended with no marker after 23 passes and
+9,949 s (16 h 55 min of processor time, 22.1 GB peak), the first time that a
+top under the current constraints has passed it. Markers by pass::
+
+    24,033  7,202  6,294  1,168  597  345  278  256  240  155  71  53
+    36  35  33  33  13  13  2  2  2  1  0
+
+From the ninth pass on, each pass took 7 to 10 minutes for the markers of
+one or two dozen tiles (metal spacing on M1, M3 and M6, shorts on M2 and M4).
+The threshold-voltage stages then read the routed layout (``5_3_vt``,
+``5_4_vt``)::
+
+    eco: setup before -62.4 ps
+    eco: round 0, 249 paths under the margin, 719 cells swapped
+    eco: 719 cells swapped to SLVT, setup after 14.6 ps      (SS, 89 s)
+    eco: 0 swaps taken back, hold after -9.8 ps              (FF, 49 s)
+
+ECO round: edit sessions
+------------------------
+
+Every edit session of the round ran through on the current flow, the shift
+session (``5_10_shift``), which stopped with RSZ-3009 at commit 7561bc3,
+included. From each session's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - time
+     - what it did
+   * - skew (SS)
+     - 143 s
+     - dont_touch lifted from 891 tree buffers; one register rehung; 18
+       trim buffers; worst port register offset 35.9 ps from the mean of
+       554.3 ps
+   * - slew (SS)
+     - 80 s
+     - 892 pins over 272 ps on 211 nets, no dont_touch net among them;
+       153 repeaters, 4 bank pin buffers, 21 drivers moved, one driver
+       over a bank upsized; 0 cells to SLVT, worst path from a bank
+       +34.5 ps
+   * - path (SS)
+     - 84 s
+     - 66 nets, one repeater; no load left out as dont_touch
+   * - design (SS)
+     - 103 s
+     - 403 routed nets kept from the repair; 4 cells added or resized;
+       134 pins over 320 ps on estimates and old SPEF, for the late
+       session
+   * - hold (FF, functional)
+     - 96 s
+     - hold -9.85 ps before; the resizer's repair 8 buffers (RSZ-0064
+       left endpoints under the margin), then 39 delay cells on the
+       extracted figures, none behind a dont_touch net; hold +12.04 ps
+   * - shift (FF, shift mode)
+     - 97 s
+     - hold -7.69 ps before, with the functional session's delay cells
+       held; the resizer's repair 5 buffers, 3 delay cells; hold
+       +12.04 ps
+
+No endpoint of either hold session sat on a dont_touch net, so the walk of
+``flow/lib/hold_cells.tcl`` to the held net's driver did not act on this
+layout; it has run on the flow case only. The round's route
+(``5_11_route``) started at 00:44 UTC.

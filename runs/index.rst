@@ -395,11 +395,12 @@ standard-cell area without macros and taps.
      - ``make signoff`` on a clean checkout of commit 0de452a (the ECO
        round's dont_touch mends), empty build folder, another machine:
        partition rebuilt byte for byte, SIGNOFF PASS; top through its global
-       route with the figures of runs 29 to 33, first detailed route in
-       progress at this record
-     - 0.0 (global route, repaired)
+       route with the figures of runs 29 to 33, its first detailed route (no
+       marker) and the ECO round's edit sessions, shift session included;
+       round route in progress at this record
+     - +14.6 (routed, after the SLVT stage; flow timer)
      - 0
-     - +10.3 (global route, repaired)
+     - +12.04 (after the hold sessions, new nets estimated; flow timer)
      - 0
      - not run
      - not run

@@ -11,18 +11,23 @@ Sign-off state at this commit: the partition `l1_bank` is signed off, and
 the top `tillite_l1` is not. The partition's whole sign-off run and its
 release run (`signoff run --release`) end in SIGNOFF PASS (bank runs 5 and 6),
 and `make signoff` from a clean checkout rebuilds it byte for byte (runs 27
-to 32). The top's constraints count the AXI4-Lite ports from the `core_clk`
+to 34). The top's constraints count the AXI4-Lite ports from the `core_clk`
 mean (commit a8a4605), and no top built under them has been judged by a
-sign-off run; none of the runs recorded here took such a top past its first
-detailed route: `make signoff` takes about 14 hours on a machine of 15 cores
-at 2.0 GHz, longer than a working session. Runs 29 to 33 stopped in the top's
-first detailed route when their sessions ended, with their build folders
-lost; run 34 is the run of this commit's flow (runs/index.rst). The ECO
-round's edits beside dont_touch cells and nets (`flow/lib/held_cells.tcl`,
+sign-off run. `make signoff` took longer than a working session on a
+machine of 15 cores at 2.0 GHz, where runs 29 to 33 stopped in the top's
+first detailed route, with their build folders lost. Run 34, on a machine of
+15 cores at 2.4 GHz (runs/clean_signoff_8.rst), took such a top through its
+first detailed route (no marker, 2 h 46 min) and every edit session of its
+ECO round, the shift-mode hold session included (hold +12.04 ps at FF on
+the extracted figures in both modes); its round route and everything after
+it had not ended when this commit was made. The ECO round's edits beside
+dont_touch cells and nets (`flow/lib/held_cells.tcl`,
 `flow/lib/hold_cells.tcl`) are tested on the flow cases
-`hold_repair_held_cell` and `hold_delay_held_net` in CI, not yet on the top.
-Each check that is open for that reason stands in
-`signoff/pending` with its best figure. The last finished top layout is
+`hold_repair_held_cell` and `hold_delay_held_net` in CI; on run 34's top no
+hold endpoint sat on a dont_touch net, so the delay cell in front of a held
+net's driver has acted on the flow case only. Each check of the top that
+waits for such a sign-off run stands in `signoff/pending` with its best
+figure. The last finished top layout is
 run 26 (flow of commit 0ea7c75, runs/tillite_l1_single_round_2.rst): SIGNOFF
 PASS with 30 checks and its release run in SIGNOFF PASS, judged under the
 earlier constraints, which counted the AXI4-Lite ports from the `axi_clk`
@@ -126,8 +131,10 @@ pending row. What is open or listed besides:
   out with a report line, and the threshold-voltage sessions keep a
   dont_touch cell's flavour. An endpoint with no pin that may take a delay
   cell up to its launch register (the held net's driver has other loads,
-  or is dont_touch itself) is reported and stays under the margin. None of
-  this has run on a top yet.
+  or is dont_touch itself) is reported and stays under the margin. In run
+  34's edit sessions no edit met a dont_touch net or cell other than the
+  held delay cells (no report line), so the other guards have acted on the
+  flow cases only.
 - The routed stage's own report is not made: the sampler taps' escaped names
   reach its SPEF before the SLVT stage renames them, so the final report
   stands in.
