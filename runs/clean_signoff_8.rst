@@ -152,5 +152,22 @@ included. From each session's log:
 
 No endpoint of either hold session sat on a dont_touch net, so the walk of
 ``flow/lib/hold_cells.tcl`` to the held net's driver did not act on this
-layout; it has run on the flow case only. The round's route
-(``5_11_route``) started at 00:44 UTC.
+layout; it has run on the flow case only. No other edit met a dont_touch
+net or cell (no report line in any session's log).
+
+The round's route (``5_11_route``) started at 00:44 UTC on 1,396 signal nets
+without wires, the listed net ``_06390_`` among them. Its first pass ended
+with 10,405 markers after about 27 minutes, and its second pass was 30% done
+with 7,857 markers when this record was written (01:24 UTC).
+
+Not run yet
+-----------
+
+The rest of the round's route, the threshold-voltage stages after it, the
+late slew session and route, fill, GDS, the top's whole sign-off run, and
+the own checks that ``make signoff`` runs after the top's flow (flat timing,
+scan shift at the top, gate-level latency, four-state check on the final
+netlists, ``axi_aclken`` phase, Vt share, latency table); each stays in
+``signoff/pending``. The session that started the run ends before they can;
+if its build folder is kept, ``make signoff`` from a checkout of the same
+flow goes on from the round's route.
