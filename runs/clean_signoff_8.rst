@@ -157,7 +157,7 @@ net or cell (no report line in any session's log).
 
 The round's route (``5_11_route``) started at 00:44 UTC on 1,396 signal nets
 without wires, the listed net ``_06390_`` among them. Its first pass ended
-with 10,405 markers after about 27 minutes, and its second pass was 30% done
+with 10,405 markers after 29 min 55 s (22.4 GB peak), and its second pass was 30% done
 with 7,857 markers when this record was written (01:24 UTC).
 
 Not run yet
